@@ -10,10 +10,9 @@ foreach lib $::env(SRAM_SLOW_LIBS) {
 }
 read_lef $::env(TECH_LEF)
 
-# A later kit release bans the delay gates and the drive-1 buffers and inverters, so they are kept out
-# from the first netlist on.
-set_dont_use {sg13g2_dlygate* sg13g2_buf_1 sg13g2_inv_1}
-unset_dont_use sg13g2_slgcp_1
+# the installed kit's cells, less the open flow platform's DONT_USE_CELLS but for the instantiated
+# clock gate
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # design rules
 read_rtl -top valbonne_rng $rtl_files
