@@ -10,7 +10,7 @@ FLOW_ENV = FLOW_BUILD=$(FLOW) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SD
   FLOW_HOOKS=$(FLOW_HOOKS)
 COMMON = flow/lib/common.tcl $(BLOCK)/setup.tcl
 
-.PHONY: floorplan place clock route gds final check-gds drc ci-place check-floorplan check-floorplan-bad \
+.PHONY: floorplan place clock route gds final check-gds drc ci-place census check-floorplan check-floorplan-bad \
   pictures clean-flow FORCE
 
 floorplan: $(FLOW)/1_floorplan.odb
@@ -26,7 +26,11 @@ route: $(FLOW)/final.odb
 
 gds: $(FLOW)/final.gds
 
-final: gds check-gds $(FLOW)/reports/shift_summary.rpt doc/images/routed.png
+final: gds check-gds $(FLOW)/reports/shift_summary.rpt $(FLOW)/reports/census.rpt doc/images/routed.png
+
+# cells by the step that placed them, and the instances that the later kit release bans
+$(FLOW)/reports/census.rpt: $(FLOW)/final.odb scripts/cell_census.py
+	python3 scripts/cell_census.py --def $(FLOW)/final.def --out $@
 
 ci-place: $(FLOW)/4_global_place.odb
 	cat $(FLOW)/reports/scan_stitch.rpt
@@ -80,6 +84,27 @@ drc: $(FLOW)/final.gds
 	  --topcell=valbonne_rng --run_dir=$(DRC_DIR) --mp=$(THREADS) --disable_extra_rules --no_density \
 	  > $(FLOW)/drc.log 2>&1
 	python3 scripts/drc_summary.py $(DRC_DIR)
+
+# The kit's whole deck but for the density rules, which belong to the filled chip. Its extra rules
+# run on one core for most of an hour, so this stays out of the sign-off run. Each SRAM's own layout
+# goes through the same deck, to tell markers inside the kit's macros from the block's.
+DRC_GDS ?= $(FLOW)/final.gds
+DRC_FULL_DIR ?= $(FLOW)/drc_full
+DRC_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+.PHONY: drc-full drc-sram
+drc-full: $(DRC_GDS)
+	rm -rf $(DRC_FULL_DIR)
+	-python3 $(DRC_DECK) --path=$(DRC_GDS) --topcell=valbonne_rng --run_dir=$(DRC_FULL_DIR) --mp=$(THREADS) \
+	  --no_density > $(DRC_FULL_DIR).log 2>&1
+	python3 scripts/drc_summary.py $(DRC_FULL_DIR) | tee $(DRC_FULL_DIR).txt
+
+drc-sram:
+	for name in $(SRAM_NAMES); do \
+	  rm -rf build/drc_sram/$$name; \
+	  python3 $(DRC_DECK) --path=$(KIT_REF)/sg13g2_sram/gds/$$name.gds --topcell=$$name \
+	    --run_dir=build/drc_sram/$$name --mp=$(THREADS) --no_density > build/drc_sram/$$name.log 2>&1; \
+	  echo "$$name"; python3 scripts/drc_summary.py build/drc_sram/$$name | tee build/drc_sram/$$name.txt; \
+	done; true
 
 # floorplan and scan targets
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(BLOCK)/settings

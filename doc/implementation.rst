@@ -393,11 +393,18 @@ lockup latches, hold buffers, and repair (every other cell that the layout adds)
 Cell set
 --------
 
+The frozen design uses the installed kit's whole cell set, less the cells that the open flow's
+platform excludes (``sg13g2_lgcp_1``, ``sg13g2_sighold`` and ``sg13g2_dfrbp_2``). Its clock gate
+``sg13g2_slgcp_1`` is on that platform list too, and is taken back because the design instantiates
+it. Synthesis, hold repair, timing and electrical repair therefore choose freely among delay
+gates, drive-1 buffers and drive-1 inverters. The clock tree uses ``sg13g2_buf_4`` to
+``sg13g2_buf_16`` only, for its slew.
+
 A later release of the kit bans the delay gates (``sg13g2_dlygate*``) and the drive-1 buffer and
-inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``). Synthesis does not use them, and every layout
-session marks them dont_use as soon as the Liberty is read, so that no repair or tree step can
-add one. The placement, tree and routing reports count the banned instances, and every stage so
-far has none.
+inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``), and raises the capacitance of Metal2 to Metal5 by
+10%. The release is taken by an ECO on the frozen database, which replaces every banned instance
+and repairs timing at the raised capacitance. The stage summaries count the banned instances, and
+``scripts/cell_census.py`` splits them by the step that placed them.
 
 Routing
 -------

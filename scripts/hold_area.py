@@ -8,8 +8,9 @@ from utilization import MACROS, PHYSICAL_ONLY, read_def, read_sizes
 
 LIMIT = 8.0
 
-# buffers named by hold repair, and delay gates wherever they stand
-HOLD_NAME = re.compile(r"hold\d+$")
+# Hold repair names its buffers holdN (an ECO eco_holdN), and a delay gate is a hold cell under any
+# name, so both are counted.
+HOLD_NAME = re.compile(r"(^|_)hold\d+$")
 DELAY_MASTERS = ("sg13g2_dlygate",)
 
 
@@ -31,7 +32,7 @@ def main():
             continue
         width, height = sizes[master]
         cell_area += width * height
-        if HOLD_NAME.match(name.replace("\\", "")) or master.startswith(DELAY_MASTERS):
+        if HOLD_NAME.search(name.replace("\\", "")) or master.startswith(DELAY_MASTERS):
             hold_area += width * height
             hold_cells += 1
 

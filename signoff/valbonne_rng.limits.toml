@@ -91,3 +91,10 @@ max = 3.0
 [[goal]]
 figure = "bench_search_cycles"
 max = 16000
+
+# outline frozen at RTL freeze: 2,372.64 x 1,493.10 um die (core 2,352.48 x 1,470.42 um), the
+# rectangle 1.6 times as wide as tall at 52% starting utilization; it holds for every later database
+[[goal]]
+figure = "die_area_um2"
+min = 3530000
+max = 3555000

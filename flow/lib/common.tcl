@@ -27,12 +27,12 @@ proc flow_read_libs {{corners slow}} {
   set_dont_use $::kit(dont_use)
 }
 
-# instances of cells that the kit bans
+# instances of cells that the later kit release bans
 proc flow_banned_cells {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    foreach pattern $::kit(dont_use) {
+    foreach pattern $::kit(banned) {
       if {[string match $pattern $master]} {
         lappend found [$inst getName]
         break

@@ -7,7 +7,7 @@ link_design $::flow(design)
 flow_read_sdc $::flow(sdc)
 set block [ord::get_db_block]
 
-# outline from the synthesized area
+# starting utilization of this netlist in the frozen outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -19,13 +19,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $::floorplan(utilization)}]
-set core_height [expr {round(sqrt($core_area / $::floorplan(aspect_ratio)) / $::kit(row_height)) * $::kit(row_height)}]
-set core_width [expr {round($core_height * $::floorplan(aspect_ratio) / $::kit(site_width)) * $::kit(site_width)}]
+
 set margin_x $::floorplan(die_margin_x)
 set margin_y $::floorplan(die_margin_y)
+set core_width $::floorplan(core_width)
+set core_height $::floorplan(core_height)
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+if {abs($die_width - $::floorplan(die_width)) > 0.001 || abs($die_height - $::floorplan(die_height)) > 0.001} {
+  error "core and margins give a die of $die_width x $die_height, not the frozen outline"
+}
 initialize_floorplan -site $::kit(site) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

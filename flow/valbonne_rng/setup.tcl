@@ -33,9 +33,12 @@ foreach macro $::kit(macros) {
 }
 set ::kit(cell_gds) [kit_file $platform/gds/sg13g2_stdcell.gds $kit_ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
 
-# The kit's later release bans the delay gates and the drive-1 buffers and inverters, so no repair
-# or tree step may use them.
-set ::kit(dont_use) {sg13g2_dlygate* sg13g2_buf_1 sg13g2_inv_1}
+# The installed kit's cell set, less what the open flow's platform excludes (its DONT_USE_CELLS,
+# but for sg13g2_slgcp_1, the clock gate that the design instantiates).
+set ::kit(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# masters that the later kit release bans, counted in the stage summaries
+set ::kit(banned) {sg13g2_dlygate* sg13g2_buf_1 sg13g2_inv_1}
 set ::kit(site) CoreSite
 set ::kit(row_height) 3.78
 set ::kit(site_width) 0.48

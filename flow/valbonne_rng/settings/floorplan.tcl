@@ -1,8 +1,15 @@
 # outline
+# Frozen at RTL freeze. It was derived from the netlist of commit 294f5d2: cells and macros over
+# 52% gave the core area, 1.6 to 1 its sides, rounded to whole rows (3.78 um) and sites (0.48 um).
+# Later netlists keep it, and the floorplan reports their starting utilization against 52%.
 set ::floorplan(utilization) 0.52
 set ::floorplan(aspect_ratio) 1.6
+set ::floorplan(core_width) 2352.48
+set ::floorplan(core_height) 1470.42
 set ::floorplan(die_margin_x) 10.08
 set ::floorplan(die_margin_y) 11.34
+set ::floorplan(die_width) 2372.64
+set ::floorplan(die_height) 1493.10
 
 # macro columns
 set ::floorplan(south_strip) 40.0
