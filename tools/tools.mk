@@ -6,9 +6,11 @@ VERILATE = poppy verilate
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
-SLOW_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# the open flow platform's Liberty, which sign-off reads too
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SLOW_LIB = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_NAMES = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-SRAM_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
+SRAM_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_LIB)/$(name)_slow_1p08V_125C.lib)
 
 # rtl list
 ifndef RTL_FILES
@@ -25,7 +27,13 @@ SYNTH_THREADS ?= $(THREADS)
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+# rerun on a change of content, as the layout stages do
+$(SYNTH_DIR)/synth.key: tools/synth.tcl constraints/func.sdc $(RTL_FILES) FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(SYNTH_THREADS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.key
 	mkdir -p $(SYNTH_DIR)
 	TECH_LEF=$(TECH_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_SLOW_LIBS="$(SRAM_SLOW_LIBS)" \
 	  gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(RTL_FILES) >$(SYNTH_DIR)/synth.log 2>&1 || \
