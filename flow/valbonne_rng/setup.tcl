@@ -8,9 +8,10 @@ set ::flow(sdc) [expr {[info exists ::env(SDC)] ? $::env(SDC) : ""}]
 set ::flow(shift_sdc) [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : ""}]
 file mkdir $::flow(build)/reports
 
-# kit views, slow corner
-# The open flow's platform copies of the LEFs are the ones that sign-off reads, and they differ
-# from the kit's own (TopMetal1 pitch, top via rules). They are taken wherever the platform has one.
+# kit views
+# The open flow's platform copies of the LEFs and Liberty are the ones that sign-off reads, and
+# they differ from the kit's own (TopMetal1 pitch, top via rules, an older revision of the cell and
+# SRAM timing). They are taken wherever the platform has one.
 set platform $::env(PLATFORM_DIR)
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 proc kit_file {platform_file kit_file} {
@@ -18,8 +19,9 @@ proc kit_file {platform_file kit_file} {
 }
 set ::kit(tech_lef) [kit_file $platform/lef/sg13g2_tech.lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef]
 set ::kit(cell_lef) [kit_file $platform/lef/sg13g2_stdcell.lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
-set ::kit(cell_lib,slow) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set ::kit(cell_lib,fast) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach {corner name} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
+  set ::kit(cell_lib,$corner) [kit_file $platform/lib/sg13g2_stdcell_$name.lib $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$name.lib]
+}
 set ::kit(macros) {
   RM_IHPSG13_2P_512x32_c2_bm_bist
   RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -27,8 +29,9 @@ set ::kit(macros) {
 }
 foreach macro $::kit(macros) {
   set ::kit(lef,$macro) [kit_file $platform/lef/$macro.lef $kit_ref/sg13g2_sram/lef/$macro.lef]
-  set ::kit(lib,$macro,slow) $kit_ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-  set ::kit(lib,$macro,fast) $kit_ref/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+  foreach {corner name} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} {
+    set ::kit(lib,$macro,$corner) [kit_file $platform/lib/${macro}_$name.lib $kit_ref/sg13g2_sram/lib/${macro}_$name.lib]
+  }
   set ::kit(gds,$macro) [kit_file $platform/gds/$macro.gds $kit_ref/sg13g2_sram/gds/$macro.gds]
 }
 set ::kit(cell_gds) [kit_file $platform/gds/sg13g2_stdcell.gds $kit_ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
