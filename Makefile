@@ -134,3 +134,4 @@ clean-flow:
 	rm -f $(FLOW)/*.odb $(FLOW)/*.key $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.gds $(FLOW)/*.spef
 
 include checks.mk
+include kit.mk

@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci model-tests unit-tests vectors-check function-checks equivalence-placed early
 
 # the landing checks, in the order of their cost
-ci: model-tests unit-tests vectors-check function-checks ci-place check-floorplan check-floorplan-bad equivalence-placed early
+ci: model-tests unit-tests vectors-check kit-update-bad function-checks ci-place check-floorplan check-floorplan-bad equivalence-placed early
 
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model/tests
