@@ -150,3 +150,16 @@ them. Tests named ``test_*`` are the reference model's tests in ``model/tests``,
        results wait.
      - ``test_records_dropped_whole_and_results_wait``, ``test_sequence_counts_every_record``,
        ``+test=tracking`` (``res_ready`` held low over several epochs)
+   * - DR-12
+     - A constant error of 0.4 chip in T4B. The prompt falls with the error to 0.247 A, so D
+       divided by the averaged prompt reads 1.62 chip. At 0.5 chip it reads 8.6 chips, and
+       the prompt of 0.058 A is held below any ``PTHRESH`` above that, which sets D to 0. In
+       the first epoch the average is a quarter of the prompt, and D reads four times more.
+     - high
+     - Divide by the average of S = sign(P) (``|P|`` + ``|E - L|`` / 2), which equals A over
+       +/-1/2 chip, and load the average with the first epoch's S. ``PTHRESH`` compares that
+       average. The change was made under the RTL freeze because of this finding.
+     - ``test_prompt_average_over_reads_at_0_4_chip``, ``test_discriminator_reads_the_error``
+       and ``test_open_loop_discriminator`` (0 to 0.49 chip, both signs, both codes),
+       ``test_first_epoch_loads_the_average``, ``test_error_step_needs_no_settling``,
+       ``test_low_prompt_still_holds_d_at_zero``, ``+test=tracking`` (tracking from 0.4 chip)

@@ -232,7 +232,7 @@ OKAY and ignore writes with OKAY. Write-only registers read 0.
      - ``PTHRESH``
      - RW
      - 0
-     - [31:0] prompt threshold, compared as PTHRESH x 256 with the prompt average
+     - [31:0] low-prompt threshold, compared as PTHRESH x 256 with the amplitude average
    * - 0x0020
      - ``NOMINAL0``
      - RW
@@ -451,7 +451,7 @@ Requests on one resource
        still advances by its step.
    * - Loop correction that pushes the step out of 0 to 2^32 - 1
      - The step is clamped to the nearer end and ``FLAGS`` sets CLAMPC.
-   * - Empty epoch, or a prompt average below PTHRESH x 256
+   * - Amplitude average below PTHRESH x 256, or 0 as after an empty first epoch
      - D is 0, the record's low-prompt bit and ``FLAGS`` LOWPROMPTC are set, and the loop takes
        D = 0.
 

@@ -83,7 +83,7 @@ tracking epoch produces a five-word record on the result stream.
      - early, prompt and late correlators on the composite code
    * - ``rng_code_loop``
      - 2
-     - prompt average, discriminator (serial divider) and second-order loop filter
+     - amplitude average, discriminator (serial divider) and second-order loop filter
    * - ``rng_search``
      - 1
      - search sequencer: scan, load, transforms, split and multiply, peak
@@ -253,8 +253,10 @@ Units and formats
      - 32-bit two's complement, 2^-32 chip per sample
    * - Fold bin
      - 32-bit two's complement
-   * - E, P, L and the prompt average
+   * - E, P, L
      - 40-bit two's complement
+   * - Amplitude S and its average Sa
+     - 41-bit two's complement
    * - Discriminator D
      - 32-bit two's complement, units of 2^-24 chip
    * - Gains K1, K2
@@ -639,9 +641,15 @@ by epsilon chips, with ``|epsilon| <= 1/2``, and A is the amplitude::
     L = A (1/2 - epsilon + (1/2 + epsilon) R1),
     P = A (1 - |epsilon| (1 - R1)),
 
-so E - L = 2 (1 - R1) A epsilon. The sum E + L = A (1 + R1) is only 0.117 A for T4B and carries
-no measure of epsilon, which is why the discriminator divides by the averaged prompt and a
-constant of the code,
+so E - L = 2 (1 - R1) A epsilon. The sum E + L = A (1 + R1) is only 0.117 A for T4B, too
+small to divide by, and P falls as the error grows. What the prompt loses, half the difference
+makes up exactly, because ``|E - L| / 2 = (1 - R1) |A| |epsilon|``, and the amplitude
+
+    S = sign(P) (|P| + |E - L| / 2)
+
+therefore equals A over the whole +/-1/2 chip. P keeps the sign of A there, because its
+factor is at least (1 + R1) / 2, which is 0.058 for T4B. The discriminator divides E - L by an
+average of S and by a constant of the code,
 
     G = round(65536 / (2 (1 - R1))),
 
@@ -661,28 +669,67 @@ constant of the code,
      - 0.351674
      - 23,047 (16'h5A07)
 
-At each epoch the code loop updates the prompt average with the prompt of the ended epoch and
+At each epoch the code loop forms S from the ended epoch, updates the amplitude average Sa and
 then forms D from the new average::
 
-    Pa <- Pa + ((P - Pa) >>> 2),
+    S = P + (|E - L| >> 1) if P >= 0, else P - (|E - L| >> 1),
 
-    D = 0 and a low-prompt flag, if Pa = 0 or |Pa| < (PTHRESH << 8),
+    Sa <- S if Sa = 0, else Sa + ((S - Sa) >>> 2),
 
-    D = sat32(trunc((E - L) G 2^8 / Pa)) otherwise.
+    D = 0 and a low-prompt flag, if Sa = 0 or |Sa| < (PTHRESH << 8),
 
-E - L is formed exactly in 41 bits, the quotient is truncated toward zero, and sat32 limits D to
-the 32-bit range. D is in units of 2^-24 chip and is positive when the received code leads the
-NCO. Pa is 40 bits and starts at 0 when tracking starts. A low prompt sets the sticky flag
-``LOWPROMPTC``.
+    D = sat32(trunc((E - L) G 2^8 / Sa)) otherwise.
 
-For a constant error, once Pa has settled at P, the discriminator reads::
+The quotient is truncated toward zero, and sat32 limits D to the 32-bit range. D is in units of
+2^-24 chip and is positive when the received code leads the NCO. A low prompt sets the sticky
+flag ``LOWPROMPTC``. Because Sa measures the amplitude at any error, ``PTHRESH`` is a floor on
+the signal, and a signal above it is tracked at every error within +/-1/2 chip.
 
-    D / 2^24 = epsilon / (1 - |epsilon| (1 - R1)),
+Sa is cleared when tracking starts, and an epoch that finds it at 0 loads it with S instead of
+averaging. The first record of tracking therefore reads the error already, where an average
+rising from 0 would make D four times too large in the first epoch and 16/7 times in the
+second. An empty first epoch gives S = 0 and leaves the load to the next one.
 
-which equals epsilon near lock and grows faster further out, while keeping its sign. At 0.25
-chip D reads 0.472 chip for T4B and 0.388 chip for T2B, and at 0.45 chip 2.95 and 1.25 chips.
-In the first epochs of tracking Pa is still rising from 0 (1/4 of P after one epoch, 7/16 after
-two), and D reads larger by the same factor.
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Bound over an epoch of 2^30 samples
+   * - E, P, L
+     - 40 bits
+     - ``|E|``, ``|P|``, ``|L|`` at most 2^39
+   * - E - L
+     - 41 bits
+     - ``|E - L|`` below 2^40
+   * - S, Sa
+     - 41 bits
+     - ``|S|`` and ``|Sa|`` below 2^40
+   * - S - Sa
+     - 42 bits
+     - below 2^41
+   * - ``|E - L| G``
+     - 56 bits
+     - below 2^56
+   * - Quotient
+     - 31 bits and sign
+     - saturates at 2^31 or more
+
+Nothing wraps. ``|S|`` is at most 2^39 + 2^39 - 1, and each new Sa lies between the old Sa and
+S, so Sa stays within the range of S. The divider compares ``|E - L| G 2^8`` with ``|Sa| 2^31``
+before it starts and saturates D instead of dividing when the quotient would not fit.
+
+For a constant amplitude the discriminator reads::
+
+    D / 2^24 = epsilon,
+
+over the whole +/-1/2 chip and from the first epoch of tracking, within the rounding of G
+(2.7e-5 of epsilon for T4B, 1.3e-5 for T2B) and a few units of 2^-24 chip from truncation. A
+step of the error leaves Sa unchanged, and only a change of amplitude settles, by a quarter of
+the remaining step at each epoch. In an epoch of finite length the slope of E - L follows the
+one-chip correlation of that epoch's chips rather than R1. In noise-free epochs of 20,000
+samples at 0.077 chip per sample, D stays within 1.5% of epsilon plus 0.002 chip for T4B, and
+within 4% plus 0.002 chip for T2B.
 
 Loop filter
 ~~~~~~~~~~~
@@ -696,8 +743,10 @@ Once D is formed, at each epoch,
 with K1 and K2 from ``LOOP`` and the new rate. Rate and corr start at 0 when tracking starts, and
 an accepted ARM sets both to 0. The new correction is used in the step of every valid sample
 captured more than 100 cycles after the strobe's cycle, and the samples before that use the old
-one. This allows the serial divider 100 cycles. Epoch strobes must therefore be more than 100
-cycles apart while a channel tracks.
+one. The code loop starts at the fourth edge after the strobe is captured and shares one 42-bit
+adder between its steps. It has D after 55 cycles, 32 of them in the serial divider, and the
+new correction after 89, at edge 93, which it holds until edge 101. Epoch strobes must
+therefore be more than 100 cycles apart while a channel tracks.
 
 A phase error epsilon gives corr = K1 epsilon 2^8 in units of 2^-32 chip per sample, and over an
 epoch of M samples the NCO moves by M K1 epsilon / 2^24 chips. A loop that removes a fraction
@@ -1001,8 +1050,9 @@ against hold times of up to 1.04 ns and 0.41 ns and a hold uncertainty of 0.05 n
 up to 0.76 ns (slow) and 0.31 ns (fast) on about 570 pins. Clocking the macros 0.3 ns early
 reduces it to 0.46 ns and 0.01 ns, and the selection muxes in every path add their own delay
 before the flow repairs the rest. The 8% limit on hold buffers is 46,400 um2 at 0.58 mm2 of
-cells, room for 5,100 drive-2 buffers (9.07 um2), or 9 per SRAM pin. Delay cells and drive-1
-buffers are avoided in the repair because a later kit release bans them.
+cells, room for 5,100 drive-2 buffers (9.07 um2), or 9 per SRAM pin. The frozen design repairs hold
+with the installed kit's delay gates. The later kit release bans them, and its ECO replaces them
+with buffers of the allowed sizes within the same 8%.
 
 Read-capture margin
 ~~~~~~~~~~~~~~~~~~~

@@ -21,27 +21,29 @@ module rng_code_loop (
   import rng_pkg::*;
 
   // schedule, in cycles after start
-  localparam logic [6:0] AVERAGE = 7'd1;
-  localparam logic [6:0] DIFFERENCE = 7'd2;
-  localparam logic [6:0] MAGNITUDE = 7'd3;
-  localparam logic [6:0] GAIN_LAST = 7'd19;
-  localparam logic [6:0] THRESHOLD = 7'd20;
-  localparam logic [6:0] DIVIDE_SETUP = 7'd21;
-  localparam logic [6:0] DIVIDE_LAST = 7'd52;
-  localparam logic [6:0] RESULT = 7'd53;
-  localparam logic [6:0] K2_LAST = 7'd69;
-  localparam logic [6:0] RATE = 7'd70;
-  localparam logic [6:0] K1_LAST = 7'd86;
-  localparam logic [6:0] CORRECTION = 7'd87;
+  localparam logic [6:0] MAGNITUDE = 7'd1;
+  localparam logic [6:0] AMPLITUDE = 7'd2;
+  localparam logic [6:0] DEVIATION = 7'd3;
+  localparam logic [6:0] AVERAGE = 7'd4;
+  localparam logic [6:0] GAIN_LAST = 7'd20;
+  localparam logic [6:0] THRESHOLD = 7'd21;
+  localparam logic [6:0] DIVIDE_SETUP = 7'd22;
+  localparam logic [6:0] DIVIDE_LAST = 7'd53;
+  localparam logic [6:0] RESULT = 7'd54;
+  localparam logic [6:0] K2_LAST = 7'd70;
+  localparam logic [6:0] RATE = 7'd71;
+  localparam logic [6:0] K1_LAST = 7'd87;
+  localparam logic [6:0] CORRECTION = 7'd88;
   // The new correction is released exactly 101 edges after the epoch strobe was
   // captured, so every sample from then on uses it and none before does.
   localparam logic [6:0] RELEASE = 7'd96;
 
   typedef enum logic [3:0] {
     OP_WAIT,
-    OP_AVERAGE,
-    OP_DIFFERENCE,
     OP_MAGNITUDE,
+    OP_AMPLITUDE,
+    OP_DEVIATION,
+    OP_AVERAGE,
     OP_MULTIPLY_GAIN,
     OP_THRESHOLD,
     OP_DIVIDE_SETUP,
@@ -58,7 +60,7 @@ module rng_code_loop (
   logic [6:0]  step_next;
   operation_t  operation;
   logic [15:0] multiplier;
-  logic [39:0] average;
+  logic [40:0] average;
   logic [31:0] rate;
   logic [41:0] high;
   logic [15:0] low;
@@ -75,13 +77,15 @@ module rng_code_loop (
 
   // the step after this one, decoded a cycle ahead so the adder inputs come from a register
   function automatic operation_t decode(input logic [6:0] value);
-    if (value == AVERAGE)
-      return OP_AVERAGE;
-    if (value == DIFFERENCE)
-      return OP_DIFFERENCE;
     if (value == MAGNITUDE)
       return OP_MAGNITUDE;
-    if (value > MAGNITUDE && value <= GAIN_LAST)
+    if (value == AMPLITUDE)
+      return OP_AMPLITUDE;
+    if (value == DEVIATION)
+      return OP_DEVIATION;
+    if (value == AVERAGE)
+      return OP_AVERAGE;
+    if (value > AVERAGE && value <= GAIN_LAST)
       return OP_MULTIPLY_GAIN;
     if (value == THRESHOLD)
       return OP_THRESHOLD;
@@ -98,7 +102,7 @@ module rng_code_loop (
     return OP_WAIT;
   endfunction
 
-  assign step_next = start ? AVERAGE : step + 7'd1;
+  assign step_next = start ? MAGNITUDE : step + 7'd1;
   assign gain = code_sel ? DISCRIMINATOR_GAIN_T2B : DISCRIMINATOR_GAIN_T4B;
 
   // one adder serves every step
@@ -107,23 +111,29 @@ module rng_code_loop (
     alu_b = '0;
     subtract = 1'b0;
     if (start) begin
-      alu_a = 42'($signed(prompt_sum));
-      alu_b = 42'($signed(average));
+      alu_a = 42'($signed(early_sum));
+      alu_b = 42'($signed(late_sum));
       subtract = 1'b1;
     end else begin
       case (operation)
-        OP_AVERAGE: begin
-          alu_a = 42'($signed(average));
-          alu_b = $signed(high) >>> 2;
-        end
-        OP_DIFFERENCE: begin
-          alu_a = 42'($signed(early_sum));
-          alu_b = 42'($signed(late_sum));
-          subtract = 1'b1;
-        end
         OP_MAGNITUDE: begin
           alu_b = 42'($signed(operand));
           subtract = operand[40];
+        end
+        // half of |E - L| taken with the prompt's sign
+        OP_AMPLITUDE: begin
+          alu_a = 42'($signed(prompt_sum));
+          alu_b = {2'd0, operand[40:1]};
+          subtract = prompt_sum[39];
+        end
+        OP_DEVIATION: begin
+          alu_a = high;
+          alu_b = 42'($signed(average));
+          subtract = 1'b1;
+        end
+        OP_AVERAGE: begin
+          alu_a = 42'($signed(average));
+          alu_b = $signed(high) >>> 2;
         end
         OP_MULTIPLY_GAIN: begin
           alu_a = high;
@@ -136,17 +146,17 @@ module rng_code_loop (
         OP_THRESHOLD: begin
           alu_a = 42'($signed(average));
           alu_b = {2'd0, pthresh, 8'd0};
-          subtract = !average[39];
+          subtract = !average[40];
         end
         OP_DIVIDE_SETUP: begin
           alu_a = {9'd0, high[39:7]};
           alu_b = 42'($signed(average));
-          subtract = !average[39];
+          subtract = !average[40];
         end
         OP_DIVIDE: begin
           alu_a = {1'b0, operand[39:0], high[30]};
           alu_b = 42'($signed(average));
-          subtract = !average[39];
+          subtract = !average[40];
         end
         OP_RESULT: begin
           alu_b = {11'd0, high[30:0]};
@@ -201,11 +211,12 @@ module rng_code_loop (
         step <= step_next;
       end else if (running) begin
         step <= step_next;
+        // an average of zero, as after a restart, takes S as it is
         if (operation == OP_AVERAGE)
-          average <= alu_sum[39:0];
+          average <= average == '0 ? high[40:0] : alu_sum[40:0];
         // |average| below the threshold, or zero
         if (operation == OP_THRESHOLD)
-          lowprompt <= average == '0 || (average[39] ? !alu_sum[41] && alu_sum != '0 : alu_sum[41]);
+          lowprompt <= average == '0 || (average[40] ? !alu_sum[41] && alu_sum != '0 : alu_sum[41]);
         if (operation == OP_RESULT) begin
           done <= 1'b1;
           lowprompt_set <= lowprompt;
@@ -234,7 +245,7 @@ module rng_code_loop (
 
   // datapath: products are built low bit first, so high holds the product over 2^16
   always_ff @(posedge clk) begin
-    if (operation == OP_MAGNITUDE)
+    if (operation == OP_AVERAGE)
       multiplier <= gain;
     else if (operation == OP_RESULT)
       multiplier <= k2;
@@ -243,22 +254,23 @@ module rng_code_loop (
     else
       multiplier <= {1'b0, multiplier[15:1]};
     if (start)
-      high <= alu_sum;
+      operand <= alu_sum[40:0];
     else begin
       case (operation)
-        OP_DIFFERENCE:
-          operand <= alu_sum[40:0];
         OP_MAGNITUDE: begin
           operand <= alu_sum[40:0];
           negative <= operand[40];
-          high <= '0;
         end
+        OP_AMPLITUDE, OP_DEVIATION:
+          high <= alu_sum;
+        OP_AVERAGE:
+          high <= '0;
         OP_MULTIPLY_GAIN, OP_MULTIPLY_K: begin
           high <= {alu_sum[41], alu_sum[41:1]};
           low <= {alu_sum[0], low[15:1]};
         end
         OP_THRESHOLD:
-          negative <= negative ^ average[39];
+          negative <= negative ^ average[40];
         OP_DIVIDE_SETUP: begin
           saturate <= !alu_sum[41];
           operand <= {8'd0, high[39:7]};

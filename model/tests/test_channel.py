@@ -4,7 +4,7 @@ from helpers import Link
 from valbonne_model import Channel, ResultFifo, search_word
 from valbonne_model.channel import (
     CLEARING, COMPONENT_BANK, COMPONENT_BASE, FOLDING, IDLE, MASK32, SEARCH, WAIT_EPOCH,
-    loop_update, wrap,
+    amplitude, loop_update, wrap,
 )
 from valbonne_model.codes import LENGTHS, T2B, T4B
 from valbonne_model.engine import SearchResult
@@ -176,7 +176,7 @@ def test_step_clamp_high_and_low():
 
 
 def test_loop_correction_beyond_the_step_range_clamps():
-    link = Link(code=T4B, step=chips_to_phase(0.9), lead_chips=0.45, start_samples=10)
+    link = Link(code=T4B, step=chips_to_phase(0.999), lead_chips=0.45, start_samples=10)
     link.start_tracking()
     channel = link.channel
     channel.k1 = 65535
@@ -238,10 +238,18 @@ def test_full_scale_over_a_long_epoch_fits_40_bits():
     assert wrap(-512 * longest, 40) == -512 * longest
     assert wrap(511 * longest, 40) == 511 * longest
     loop = loop_update(-512 * longest, -512 * longest, 511 * longest, -512 * longest, 0, T4B, 65535, 65535, 0)
-    assert -(1 << 39) <= loop.average < (1 << 39) and loop.discriminator < 0
-    loop = loop_update(0, 1024, 511 * longest, -512 * longest, 0, T4B, 65535, 65535, 0)
-    assert loop.discriminator == (1 << 31) - 1
-    loop = loop_update(0, 1024, -512 * longest, 511 * longest, -(1 << 31), T2B, 65535, 65535, 0)
+    assert -(1 << 40) < loop.average < (1 << 40) and loop.discriminator < 0
+    lowest = amplitude(-(1 << 39), (1 << 39) - 1, -(1 << 39))
+    highest = amplitude((1 << 39) - 1, -(1 << 39), (1 << 39) - 1)
+    assert (lowest, highest) == (-(1 << 40) + 1, (1 << 40) - 2)
+    assert loop_update(lowest, (1 << 39) - 1, -(1 << 39), (1 << 39) - 1, 0, T4B, 0, 0, 0).average < (1 << 40)
+    assert loop_update(highest, -(1 << 39), (1 << 39) - 1, -(1 << 39), 0, T4B, 0, 0, 0).average > -(1 << 40)
+
+    # an average of the other sign that the update takes to 1
+    against = -((amplitude(1024, 511 * longest, -512 * longest) - 4) // 3)
+    loop = loop_update(against, 1024, 511 * longest, -512 * longest, 0, T4B, 65535, 65535, 0)
+    assert loop.average == 1 and loop.discriminator == (1 << 31) - 1
+    loop = loop_update(against, 1024, -512 * longest, 511 * longest, -(1 << 31), T2B, 65535, 65535, 0)
     assert (loop.discriminator, loop.rate, loop.correction) == (-(1 << 31), -(1 << 31), -(1 << 31))
 
     for fast in (False, True):

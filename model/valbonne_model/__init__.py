@@ -13,14 +13,14 @@ fold_words(k) for k = 5 down to 0, apply_lags() with the six lags, and keep
 stepping; every tracking epoch appends an EpochRecord to Channel.records.
 """
 
-from .channel import Channel, lag_corrections, loop_update
+from .channel import Channel, amplitude, lag_corrections, loop_update
 from .codes import COMPONENT_CODE, DISCRIMINATOR_GAIN, LENGTHS, T2B, T4B
 from .records import ResultFifo, epoch_words, search_word
 from .engine import SearchResult, search
 from .twiddle import standard_entries, standard_words
 
 __all__ = [
-    "Channel", "lag_corrections", "loop_update",
+    "Channel", "amplitude", "lag_corrections", "loop_update",
     "COMPONENT_CODE", "DISCRIMINATOR_GAIN", "LENGTHS", "T2B", "T4B",
     "ResultFifo", "epoch_words", "search_word",
     "SearchResult", "search",

@@ -64,7 +64,7 @@ def lag_corrections(lags):
 
 
 def discriminator(early, late, average, gain, pthresh):
-    """D in units of 2^-24 chip, and whether the prompt average was too low."""
+    """D in units of 2^-24 chip, and whether the amplitude average was too low."""
     if average == 0 or abs(average) < (pthresh << 8):
         return 0, True
     numerator = (early - late) * gain * 256
@@ -74,9 +74,19 @@ def discriminator(early, late, average, gain, pthresh):
     return sat32(quotient), False
 
 
+def amplitude(prompt, early, late):
+    """S, the prompt plus half the early-minus-late difference, with the prompt's sign."""
+    half = abs(early - late) >> 1
+    return prompt - half if prompt < 0 else prompt + half
+
+
 def loop_update(average, prompt, early, late, rate, code, k1, k2, pthresh):
-    """One epoch of the prompt average, discriminator and second-order loop."""
-    average = average + ((prompt - average) >> 2)
+    """One epoch of the amplitude average, discriminator and second-order loop.
+
+    An average of 0, as at the start of tracking, is loaded with the epoch's S.
+    """
+    level = amplitude(prompt, early, late)
+    average = level if average == 0 else average + ((level - average) >> 2)
     value, low = discriminator(early, late, average, DISCRIMINATOR_GAIN[code], pthresh)
     rate = sat32(rate + ((k2 * value) >> 16))
     correction = sat32(((k1 * value) >> 16) + rate)

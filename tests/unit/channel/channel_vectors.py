@@ -114,13 +114,43 @@ def fold_scenario(seed):
     return scenario
 
 
-def track_scenario(seed, code, nominal, pthresh, lead, first_prompt, lags, arm_delay):
+def steer(scenario, difference, prompt):
+    """Extra samples until the open epoch's E - L and P are exactly difference and prompt.
+
+    Where the early and late codes agree a sample moves P alone, and elsewhere it moves
+    E - L by twice the sample, so E - L is always even.
+    """
+    channel = scenario.channel
+    while (channel.early - channel.late, channel.prompt) != (difference, prompt):
+        scenario.idle(2)
+        first_half = (channel.fraction >> 31) == 0
+        code = channel.replica(0)
+        early = code if first_half else channel.replica(1)
+        late = channel.replica(-1) if first_half else code
+        if early != late:
+            sample = (difference - channel.early + channel.late) // (early - late)
+        else:
+            sample = (prompt - channel.prompt) * code
+        scenario.step(True, max(-512, min(511, sample)))
+
+
+def steer_average(scenario, target, difference):
+    """Steer the open epoch so that the amplitude average after it is target."""
+    average = scenario.channel.average
+    level = 4 * target - 3 * average
+    half = abs(difference) >> 1
+    assert abs(level) > half
+    steer(scenario, difference, level + half if level < 0 else level - half)
+
+
+def track_scenario(seed, code, nominal, pthresh, lead, corner, lags, arm_delay):
     """A moving NCO with drops and clamps, lags from the search, and tracking epochs.
 
-    The first epoch is short and its last sample is chosen so that the epoch's
-    prompt sum is first_prompt, which drives the prompt average to -1 or 0. The
-    run ends with an ARM arm_delay cycles after a strobe, whose record must still
-    come out while the NCO returns to the nominal step, and a second window.
+    The first epoch is short. With corner "empty" its E - L and P are steered to 0, so
+    the amplitude average stays 0 and the next epoch loads it. With corner "saturate"
+    the second epoch takes the average to 1 against its sign, with E - L at 2,000, and
+    D saturates. The run ends with an ARM arm_delay cycles after a strobe, whose record
+    must still come out while the NCO returns to the nominal step, and a second window.
     """
     scenario = Scenario({"nominal": nominal, "window": 300, "k1": 9000, "k2": 700, "pthresh": pthresh, "code": code}, seed)
     rng = scenario.random
@@ -150,11 +180,15 @@ def track_scenario(seed, code, nominal, pthresh, lead, first_prompt, lags, arm_d
                 strobe = False
             scenario.step(True, scenario.received(180, lead), rate, epoch=strobe)
             strobe = False
-        while index == 0 and channel.prompt != first_prompt:
-            scenario.idle(2)
-            sample = (first_prompt - channel.prompt) * channel.replica(0)
-            scenario.step(True, max(-512, min(511, sample)))
+        if index == 0 and corner == "empty":
+            steer(scenario, 0, 0)
+        if index == 1 and corner == "saturate":
+            steer_average(scenario, -1 if channel.average > 0 else 1, 2000)
     scenario.step(epoch=True)
+    if corner == "empty":
+        assert channel.records[0].flags & 4 and channel.average != 0
+    if corner == "saturate":
+        assert abs(channel.records[1].discriminator) in ((1 << 31) - 1, 1 << 31)
     scenario.idle(arm_delay - 1)
     scenario.step(arm=True)
     gaps = [rng.choice([2, 3, 3, 4]) for _ in range(130)]
@@ -202,8 +236,8 @@ def main():
     check_package(arguments.package)
     folder = pathlib.Path(arguments.out)
     write(fold_scenario(arguments.seed), folder, "fold")
-    write(track_scenario(arguments.seed, 0, 0x0F00_0000, 0, 0.3, -4, [10, 40, 77, 100, 150, 183], 1), folder, "track_t4b")
-    write(track_scenario(arguments.seed + 1, 1, 0xF000_0000, 40, -0.3, 2, [7, 2, 87, 119, 0, 100], 30), folder, "track_t2b")
+    write(track_scenario(arguments.seed, 0, 0x0F00_0000, 0, 0.3, "saturate", [10, 40, 77, 100, 150, 183], 1), folder, "track_t4b")
+    write(track_scenario(arguments.seed + 1, 1, 0xF000_0000, 40, -0.3, "empty", [7, 2, 87, 119, 0, 100], 30), folder, "track_t2b")
 
 
 if __name__ == "__main__":
