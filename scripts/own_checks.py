@@ -7,9 +7,7 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-FLOW = os.path.join(ROOT, "build", "flow")
 CASES = os.path.join(ROOT, "tests", "cases")
-SIGNOFF_SPEF = os.path.join(ROOT, "build", "signoff", "valbonne_rng", "parasitics", "slow_1p08V_125C.spef")
 
 # netlist and layout that each stage is judged on
 STAGES = {
@@ -18,22 +16,26 @@ STAGES = {
 }
 
 
-def checks(stage, build, bad):
-    netlist = os.path.join(FLOW, STAGES[stage]["netlist"])
-    layout = os.path.join(FLOW, STAGES[stage]["layout"])
-    floorplan = os.path.join(FLOW, "floorplan.def")
+def checks(stage, build, bad, arguments):
+    flow = os.path.join(ROOT, arguments.layout)
+    netlist = os.path.join(flow, STAGES[stage]["netlist"])
+    layout = os.path.join(flow, STAGES[stage]["layout"])
+    floorplan = os.path.join(ROOT, arguments.floorplan or os.path.join(arguments.layout, "floorplan.def"))
+    signoff_spef = os.path.join(ROOT, "build", "signoff", arguments.name, "parasitics", "slow_1p08V_125C.spef")
     python = [sys.executable]
 
     scan = python + ["scripts/scan_shift/run_scan_shift.py", "--netlist", netlist,
-                     "--chains", os.path.join(FLOW, "scan_chains.txt"), "--build", os.path.join(build, "scan_shift")]
+                     "--chains", os.path.join(ROOT, arguments.chains or os.path.join(arguments.layout, "scan_chains.txt")), "--build", os.path.join(build, "scan_shift")]
     xcheck = python + ["scripts/xcheck/run_xcheck.py", "--build", os.path.join(build, "xcheck")]
     clock = shlex.split(os.environ.get("PNR", "")) + ["scripts/clock_report.tcl"]
     clock_env = {"OWN_BUILD": os.path.join(build, "clock"), "CLOCK_DEF": layout,
                  "CLOCK_SDC": os.path.join(ROOT, "constraints", "func.sdc")}
-    if os.path.exists(SIGNOFF_SPEF) and os.path.exists(layout) and os.path.getmtime(SIGNOFF_SPEF) > os.path.getmtime(layout):
-        clock_env["CLOCK_SPEF"] = SIGNOFF_SPEF
+    if os.path.exists(signoff_spef) and os.path.exists(layout) and os.path.getmtime(signoff_spef) > os.path.getmtime(layout):
+        clock_env["CLOCK_SPEF"] = signoff_spef
     hold_layout = layout
     utilization_figures = ["utilization_start_pct", "utilization_end_pct"]
+    banned_layout = layout
+    grid_layout = layout
 
     if bad:
         scan += ["--case", os.path.join(CASES, "scan_cut_chain.txt")]
@@ -42,16 +44,28 @@ def checks(stage, build, bad):
         hold_layout = os.path.join(CASES, "hold_heavy.def")
         floorplan = os.path.join(CASES, "util_small_outline.def")
         utilization_figures = ["utilization_start_pct"]
+        banned_layout = os.path.join(CASES, "banned_cell.def")
+        grid_layout = os.path.join(CASES, "grid_moved.def")
 
     hold = python + ["scripts/hold_area.py", "--def", hold_layout]
     utilization = python + ["scripts/utilization.py", "--floorplan", floorplan, "--final", layout]
-    return [
+    found = [
         ("scan_shift", scan, {}, ["scan_failing_chains"]),
         ("xcheck", xcheck, {}, ["xcheck_unknown_outputs"]),
         ("clock", clock, clock_env, ["clock_insertion_ns", "clock_skew_ns"]),
         ("hold_area", hold, {}, ["hold_area_pct"]),
         ("utilization", utilization, {}, utilization_figures),
     ]
+    # an ECO database holds no banned master, and keeps the frozen power grid
+    if arguments.frozen:
+        start = os.path.join(CASES, "grid_start.def") if bad else os.path.join(ROOT, arguments.frozen, "final.def")
+        found += [
+            ("banned", python + ["scripts/cell_census.py", "--def", banned_layout, "--limit-banned", "0"], {},
+             ["banned_instances"]),
+            ("grid", python + ["scripts/compare_grid.py", "--start", start, "--final", grid_layout], {},
+             ["grid_changes"]),
+        ]
+    return found
 
 
 def run(name, command, extra_env, figures, build):
@@ -78,12 +92,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", choices=sorted(STAGES), default="final")
     parser.add_argument("--bad", action="store_true", help="run each check on its bad case, which must fail")
+    parser.add_argument("--layout", default=os.path.join("build", "flow"), help="folder of the database")
+    parser.add_argument("--name", default="valbonne_rng", help="sign-off configuration whose parasitics are read")
+    parser.add_argument("--floorplan", help="floorplan DEF, if not in the database's folder")
+    parser.add_argument("--chains", help="scan chain list, if not in the database's folder")
+    parser.add_argument("--frozen", help="folder of the frozen database, for the checks of an ECO")
     arguments = parser.parse_args()
 
-    build = os.path.join(ROOT, "build", "own", "bad" if arguments.bad else arguments.stage)
+    label = arguments.name + ("_bad" if arguments.bad else "" if arguments.stage == "final" else "_" + arguments.stage)
+    build = os.path.join(ROOT, "build", "own", label)
     os.makedirs(build, exist_ok=True)
     results = {}
-    for name, command, extra_env, figures in checks(arguments.stage, build, arguments.bad):
+    for name, command, extra_env, figures in checks(arguments.stage, build, arguments.bad, arguments):
         results.update(run(name, command, extra_env, figures, build))
 
     failed = []
@@ -100,8 +120,8 @@ def main():
             if result["verdict"] == "FAIL":
                 failed.append(figure)
 
-    report = "own_checks_bad.json" if arguments.bad else "own_checks.json"
-    inputs = {kind: os.path.join("build", "flow", name) for kind, name in STAGES[arguments.stage].items()}
+    report = f"{label}.json"
+    inputs = {kind: os.path.join(arguments.layout, name) for kind, name in STAGES[arguments.stage].items()}
     summary = {"stage": arguments.stage, "inputs": inputs, "bad_cases": arguments.bad, "figures": results,
                "verdict": "FAIL" if failed else "PASS"}
     with open(os.path.join(ROOT, "build", "own", report), "w") as output:
