@@ -6,11 +6,12 @@ VERILATE = poppy verilate
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
-# the open flow platform's Liberty, which sign-off reads too
+# the open flow platform's Liberty where it has one, as sign-off reads it
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SLOW_LIB = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_NAMES = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-SRAM_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_LIB)/$(name)_slow_1p08V_125C.lib)
+SRAM_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(firstword $(wildcard $(PLATFORM_LIB)/$(name)_slow_1p08V_125C.lib) \
+  $(KIT_REF)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib))
 
 # rtl list
 ifndef RTL_FILES
