@@ -58,3 +58,11 @@ equivalence: $(SYNTH_DIR)/reference.v
 	NETLIST=$(NETLIST) SYNTH_DIR=$(SYNTH_DIR) JOB=$(EQ_JOB) BUDGET=$(EQ_BUDGET_S) THREADS=$(THREADS) \
 	  LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIBS)" RTL_FILES="$(RTL_FILES)" sh tools/eqcheck_job.sh
 	cd $(EQ_JOB) && eqcheck --config job.yaml
+
+# the top-level bench on the RTL in the simulator, for a run given as +test=NAME
+BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS = $(foreach name,$(SRAM_NAMES),$(BENCH_KIT)/sg13g2_sram/verilog/$(name).v) \
+  $(wildcard $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_*P_core_behavioral_bm_bist*.v) \
+  $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH_SIM = $(SIM) --threads $(THREADS) -DFUNCTIONAL --timescale 1ns/1ps --top valbonne_rng_tb $(BENCH_MODELS) \
+  $(RTL_FILES) tb/valbonne_rng_tb.sv +period_ns=8.51
