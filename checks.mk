@@ -1,10 +1,10 @@
 SIGNOFF_CONFIG = signoff/valbonne_rng.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci model-tests unit-tests vectors-check function-checks equivalence-placed early
+.PHONY: ci model-tests unit-tests vectors-check bench-bad function-checks equivalence-placed early
 
 # the landing checks, in the order of their cost
-ci: model-tests unit-tests vectors-check kit-update-bad function-checks ci-place check-floorplan check-floorplan-bad equivalence-placed early
+ci: model-tests unit-tests vectors-check bench-bad kit-update-bad function-checks ci-place check-floorplan check-floorplan-bad equivalence-placed early
 
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -19,7 +19,16 @@ unit-tests:
 vectors-check:
 	rm -rf build/vectors
 	python3 tb/gen_vectors.py --out build/vectors
-	diff -r tb/vectors build/vectors
+	diff -r tests/cases/bench build/vectors
+
+# the pull-in checks of the bench must refuse records that miss them
+bench-bad:
+	mkdir -p build/bench_bad
+	$(BENCH_SIM) +test=pullin_bad > build/bench_bad/pullin_bad.log 2>&1 || true
+	grep -q "record 0: D .* outside" build/bench_bad/pullin_bad.log
+	grep -q "|D| not below" build/bench_bad/pullin_bad.log
+	test "$$(grep -c 'BENCH FAIL at' build/bench_bad/pullin_bad.log)" = 2
+	@echo "pullin_bad refused by both pull-in checks, as expected"
 
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function

@@ -50,7 +50,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases/bench"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -61,7 +61,8 @@
       "+test=fold",
       "+test=handover",
       "+test=tracking",
-      "+test=loop"
+      "+test=loop",
+      "+test=pullin"
     ]
   },
   "spec": "doc/specification.rst",

@@ -162,4 +162,4 @@ them. Tests named ``test_*`` are the reference model's tests in ``model/tests``,
      - ``test_prompt_average_over_reads_at_0_4_chip``, ``test_discriminator_reads_the_error``
        and ``test_open_loop_discriminator`` (0 to 0.49 chip, both signs, both codes),
        ``test_first_epoch_loads_the_average``, ``test_error_step_needs_no_settling``,
-       ``test_low_prompt_still_holds_d_at_zero``, ``+test=tracking`` (tracking from 0.4 chip)
+       ``test_low_prompt_still_holds_d_at_zero``, ``+test=pullin`` (tracking from 0.4 chip off)

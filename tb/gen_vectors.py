@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the testbench scripts in tb/vectors from the reference model."""
+"""Writes the testbench scripts in tests/cases/bench from the reference model."""
 
 import argparse
 import copy
@@ -1213,8 +1213,11 @@ def loop_run():
     bench.check_status()
     bench.check_counters()
 
-    bench.note("a second acquisition starts the loop afresh")
+    bench.note("a second acquisition, armed while the loop still forms the last D")
     bench.set_window(2048)
+    closing = Block()
+    closing.regular([source, None], 501, epoch_every=500, gap_after_epoch=110)
+    bench.play(closing)
     bench.arm(0x1)
     bench.wait_clear(0x1)
     bench.place(0, source, 2.25)
@@ -1240,7 +1243,82 @@ def loop_run():
     return bench.run
 
 
+PULLIN_ERROR = 0.4
+PULLIN_TOLERANCE = 0.02
+PULLIN_LIMIT = 1 / 16
+PULLIN_SETTLE = 8
+PULLIN_EPOCHS = 24
+PULLIN_SAMPLES = 1000
+
+
+def pullin_run(name="pullin", error=PULLIN_ERROR, closed=True):
+    bench = Bench(name, 300000)
+    bench.start()
+    bench.load_twiddle()
+    bench.set_ctrl(0x01)
+    bench.set_window(4096)
+    bench.set_pthresh(0x40)
+    nominal = chips_per_sample(0.6113)
+    bench.set_nominal(0, nominal)
+    source = Source(0, 150, 40.0, 71, nominal, rate=0x00021000)
+
+    # alpha = 1/4 of the error removed per epoch, and an integrator slow enough that its
+    # discharge after the step stays well inside the settling limit
+    k1 = round((1 << 24) / (4 * PULLIN_SAMPLES)) if closed else 0
+    bench.set_loop(k1, k1 // 32)
+
+    bench.note("acquire channel 0 on T4B")
+    bench.arm(0x1)
+    bench.wait_clear(0x1)
+    bench.place(0, source, 6.625)
+    window = Block()
+    window.regular([source, None], 4096)
+    bench.play(window)
+    bench.finish_search(0)
+    assert error_chips(bench, 0, source) == 6.625
+
+    bench.note(f"lags applied with the received code {error} chip ahead of the NCO")
+    source.phase = (source.phase + chips_to_phase(error)) % PHASE_PERIOD
+    errors = []
+    for index in range(PULLIN_EPOCHS + 1):
+        start = error_chips(bench, 0, source)
+        epoch = Block()
+        epoch.regular([source, None], PULLIN_SAMPLES, gap_after_epoch=110)
+        epoch.idle(150)
+        bench.play(epoch)
+        end = error_chips(bench, 0, source)
+
+        # the first block opens with the sample that applies the lags, and no correction acts in its epoch
+        errors.append(end if index == 0 else (start + end) / 2)
+    records = bench.channels[0].records
+    readings = [record.discriminator / (1 << 24) for record in records]
+    assert len(records) == PULLIN_EPOCHS and abs(errors[0] - error) < 1e-9
+    bench.drain()
+    bench.note("true error by record, in chips: " + " ".join(f"{value:.4f}" for value in errors[:PULLIN_EPOCHS]))
+
+    # the bench judges the records on the stream with these bounds, in 2^-24 chip
+    low = chips_to_phase(PULLIN_ERROR - PULLIN_TOLERANCE) >> 8
+    high = chips_to_phase(PULLIN_ERROR + PULLIN_TOLERANCE) >> 8
+    limit = chips_to_phase(PULLIN_LIMIT) >> 8
+    bench.command(f"discriminator 0 0 {low} {high}")
+    bench.command(f"settle 0 0 {PULLIN_SETTLE} {PULLIN_EPOCHS - 1} {limit}")
+    if name == "pullin":
+        assert abs(readings[0] - PULLIN_ERROR) < PULLIN_TOLERANCE, readings[0]
+        settled = next(i for i in range(len(readings)) if all(abs(d) < PULLIN_LIMIT for d in readings[i:]))
+        assert settled <= PULLIN_SETTLE, readings
+    bench.check_status()
+    bench.check_counters()
+    return bench.run
+
+
+def pullin_bad_run():
+    """The pull-in checks on records that miss them: 0.25 chip planted and the loop left open."""
+    return pullin_run("pullin_bad", 0.25, closed=False)
+
+
 RUNS = {
+    "pullin": pullin_run,
+    "pullin_bad": pullin_bad_run,
     "loop": loop_run,
     "tracking": tracking_run,
     "handover": handover_run,
@@ -1254,7 +1332,7 @@ RUNS = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
-    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tb" / "vectors")
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases" / "bench")
     arguments = parser.parse_args()
     for name in arguments.runs or RUNS:
         RUNS[name]().save(arguments.out)

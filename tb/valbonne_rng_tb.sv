@@ -119,6 +119,10 @@ module valbonne_rng_tb;
   int record_next = 0;
   int record_channel = 0;
 
+  // discriminator of every record seen, by channel and sequence number
+  int discriminator_seen[2][int];
+  int discriminator_last[2] = '{0, 0};
+
   function automatic int words_left();
     return search_queue[0].size() + search_queue[1].size() + record_queue[0].size() + record_queue[1].size();
   endfunction
@@ -241,7 +245,56 @@ module valbonne_rng_tb;
       return;
     end
     if (word !== expected) fail({describe(word), ", expected ", describe(expected)});
+    if (word[63:60] == 4'h2 && word[58:56] == 3'd3) discriminator_last[channel] = $signed(word[31:0]);
+    if (word[63:60] == 4'h2 && word[58:56] == 3'd4)
+      discriminator_seen[channel][int'(word[55:48])] = discriminator_last[channel];
   endfunction
+
+  function automatic real chips(int value);
+    return real'(value) / 16777216.0;
+  endfunction
+
+  // one record's discriminator within bounds, in 2^-24 chip
+  task automatic check_discriminator(input int channel, input int number, input int low, input int high);
+    int value;
+    if (!discriminator_seen[channel].exists(number)) begin
+      fail($sformatf("channel %0d record %0d never seen", channel, number));
+      return;
+    end
+    value = discriminator_seen[channel][number];
+    note($sformatf("channel %0d record %0d: D %.4f chip, bounds %.4f to %.4f", channel, number, chips(value),
+                   chips(low), chips(high)));
+    if (value < low || value > high)
+      fail($sformatf("channel %0d record %0d: D %.4f chip outside %.4f to %.4f", channel, number, chips(value),
+                     chips(low), chips(high)));
+  endtask
+
+  // |D| below the limit from some record no later than latest, and up to last
+  task automatic check_settling(input int channel, input int first, input int latest, input int last,
+                                input int limit);
+    string readings = "";
+    int settled = last + 1;
+    for (int number = first; number <= last; number++) begin
+      if (!discriminator_seen[channel].exists(number)) begin
+        fail($sformatf("channel %0d record %0d never seen", channel, number));
+        return;
+      end
+      readings = {readings, $sformatf(" %.4f", chips(discriminator_seen[channel][number]))};
+    end
+    for (int number = last; number >= first; number--) begin
+      int value = discriminator_seen[channel][number];
+      if (value >= limit || value <= -limit) break;
+      settled = number;
+    end
+    note($sformatf("channel %0d D by record, in chips:%s", channel, readings));
+    if (settled > last)
+      fail($sformatf("channel %0d: |D| not below %.4f chip at record %0d", channel, chips(limit), last));
+    else if (settled > latest)
+      fail($sformatf("channel %0d: |D| below %.4f chip only from record %0d, later than record %0d", channel,
+                     chips(limit), settled, latest));
+    else
+      note($sformatf("channel %0d: |D| below %.4f chip from record %0d to %0d", channel, chips(limit), settled, last));
+  endtask
 
   always @(negedge clk) begin
     if (checking && rst_n) begin
@@ -743,6 +796,7 @@ module valbonne_rng_tb;
     int b;
     int c;
     int d;
+    int e;
     logic [31:0] x;
     logic [31:0] y;
     logic [31:0] z;
@@ -848,6 +902,18 @@ module valbonne_rng_tb;
           search_start = last_capture[a] + 8;
         end
         "searchstop": search_timing = 1'b0;
+        "discriminator": begin
+          if ($sscanf(line, "%s %d %d %d %d", command, a, b, c, d) != 5 || a < 0 || a > 1)
+            fail({"bad script line ", line});
+          else
+            check_discriminator(a, b, c, d);
+        end
+        "settle": begin
+          if ($sscanf(line, "%s %d %d %d %d %d", command, a, b, c, d, e) != 6 || a < 0 || a > 1)
+            fail({"bad script line ", line});
+          else
+            check_settling(a, b, c, d, e);
+        end
         "figure": begin
           void'($sscanf(line, "%s %s", command, text));
           if (text == "cycles_per_sample") begin
@@ -891,9 +957,11 @@ module valbonne_rng_tb;
 
   initial begin
     string test_name;
+    string folder;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("vectors=%s", folder)) folder = "tests/cases/bench";
     verbose = $test$plusargs("verbose");
-    run_script({"tb/vectors/", test_name});
+    run_script({folder, "/", test_name});
     finish_run();
   end
 
