@@ -22,7 +22,8 @@ endif
 # synthesis
 SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/valbonne_rng.v
-SYNTH_THREADS ?= $(THREADS)
+# pinned, since the netlist depends on the thread count
+SYNTH_THREADS = 8
 
 .PHONY: synth equivalence
 
