@@ -3,10 +3,12 @@ Own checks
 
 Five short scripts measure the targets of ``valbonne_rng`` that the sign-off command does not
 judge: the scan chains, unknown control outputs after reset, the clock tree's insertion delay and
-skew with the SRAM clock pins included, the area of hold repair, and the utilization. Their
-limits are those of the specification's Targets table. Each script prints one line per figure,
-and ``scripts/own_checks.py`` runs them all, prints the lines together and writes them to
-``build/own/own_checks.json``.
+skew with the SRAM clock pins included, the area of hold repair, and the utilization. Three more
+judge the ECO database against the frozen one: no banned cell, an unchanged power grid, and the
+macros and unresized cells in their frozen places. Their limits are those of the specification's
+Targets table and of the kit update. Each script prints one line per figure, and
+``scripts/own_checks.py`` runs them all, prints the lines together and writes them to
+``build/own/NAME.json``.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +45,18 @@ and ``scripts/own_checks.py`` runs them all, prints the lines together and write
      - ``scripts/utilization.py``
      - reported only
      - ``build/flow/final.def``
+   * - ``banned_instances``
+     - ``scripts/cell_census.py``
+     - 0
+     - ``build/eco/final.def``
+   * - ``grid_changes``
+     - ``scripts/compare_grid.py``
+     - 0 supply shapes added or removed
+     - ``build/eco/final.def`` against ``build/flow/final.def``
+   * - ``placement_moved``
+     - ``scripts/compare_placement.py``
+     - 0 macros or unresized cells moved
+     - ``build/eco/final.def`` against ``build/flow/final.def``
 
 Running the checks
 ------------------
@@ -53,13 +67,19 @@ The runner is started from the project root, with the simulator and layout comma
     python3 scripts/own_checks.py                   # final netlist and layout
     python3 scripts/own_checks.py --stage placed    # place.v and clock.def, while the layout is built
     python3 scripts/own_checks.py --bad             # every bad case must be refused
+    python3 scripts/own_checks.py --layout build/eco --name valbonne_rng_eco --frozen build/flow \
+        --floorplan build/flow/floorplan.def --chains build/flow/scan_chains.txt   # the ECO database
+
+``make own-checks`` and ``make own-checks-eco`` run the two databases, ``make own-checks-bad``
+and ``make own-checks-eco-bad`` the bad cases. ``--name`` names the sign-off configuration whose
+slow-corner extraction the clock check reads.
 
 A line reads ``OWN clock_insertion_ns 2.086 limit 2.7 PASS``. The verdict is ``PASS``, ``FAIL``
 or ``INFO`` for a figure without a limit. A missing input file, a build that fails or a script
 that prints no figure counts as ``FAIL``, and the runner then exits with 1. With ``--bad`` each
 check is run on its case from ``tests/cases`` and the line ends in ``refused`` when the case
-was measured and failed. Logs are kept in ``build/own/final``, ``build/own/placed`` and
-``build/own/bad``.
+was measured and failed. Logs are kept in ``build/own/NAME``, ``build/own/NAME_placed`` and
+``build/own/NAME_bad``.
 
 Scan shift
 ----------
@@ -128,10 +148,11 @@ check fails on skew and insertion.
 Hold-buffer area
 ----------------
 
-Hold repair names its buffers ``hold`` followed by a number. The area of these instances and of
-every delay gate (``sg13g2_dlygate*``) is divided by the standard-cell area, which leaves out the
-SRAMs and the fill and decap cells. Hold buffers that an ECO adds are counted only if they are
-named the same way.
+Hold repair names its buffers ``hold`` followed by a number, whatever their master, and the ECO
+names its own the same way. The area of these instances and of every delay gate
+(``sg13g2_dlygate*``) under any name is divided by the standard-cell area, which leaves out the
+SRAMs and the fill and decap cells. A delay gate that the ECO swaps for a buffer in place keeps
+its ``hold`` name and is still counted.
 
 The case ``tests/cases/hold_heavy.def`` holds 30 cells, four of them hold buffers and two delay
 gates, for 9.64% of the cell area. The check fails on it.
@@ -192,3 +213,31 @@ Not checked
 The scripts do not simulate scan capture, and they do not measure the shift mode's clock tree or
 the fast corner. The four-state run has no reset in the middle of traffic, and it runs on the RTL
 only.
+
+Banned cells
+------------
+
+``scripts/cell_census.py`` counts the cells of a DEF by the step that placed them, read from the
+names that each step gives (``holdN`` from hold repair, ``rebufferN`` and ``remapN`` from timing
+repair, ``fanoutN`` from electrical repair, ``clkbuf_*`` and ``sram_clk_*`` from the tree, and so
+on), and counts the delay gates, ``sg13g2_buf_1`` and ``sg13g2_inv_1`` among them. With
+``--limit-banned 0`` it judges the ECO database. The case ``tests/cases/banned_cell.def`` holds
+one delay gate and fails.
+
+Power grid
+----------
+
+``scripts/compare_grid.py`` compares every special wire and via of the supply nets, Metal1
+rails, Metal5 straps, TopMetal1 straps and their vias, between the frozen and the ECO DEF. The
+sign-off command's own comparison covers TopMetal1 only, because Metal5 also carries signal
+wires that the ECO reroutes. The case ``tests/cases/grid_moved.def`` moves one Metal5 strap of
+``tests/cases/grid_start.def`` by a row, and the check fails with two changes.
+
+Placement
+---------
+
+``scripts/compare_placement.py`` compares the place and orientation of every cell of the
+frozen DEF with the ECO DEF, fill left out. A macro, and a cell that kept its master, must not
+move. A cell resized from drive 1 is wider and may move to the nearest free sites, so resized
+cells are only counted. The case ``tests/cases/placement_moved.def`` moves one NAND gate of
+``tests/cases/hold_heavy.def`` by one site, and the check fails.

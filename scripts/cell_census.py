@@ -18,6 +18,7 @@ ORIGINS = [
     ("ties", re.compile(r"^tie_"), re.compile(r"^sg13g2_tie")),
     ("port buffers", re.compile(r"^port_buffer\d+$"), None),
     ("scan-enable tree", re.compile(r"^scan_en_buf_"), None),
+    ("scan lockup latches", re.compile(r"^scan_lockup_"), None),
     ("clock tree", re.compile(r"^(clkbuf_|clk_trunk|sram_clk_|clkload)"), None),
     ("hold repair", re.compile(r"(^|_)hold\d+$"), None),
     ("timing repair", re.compile(r"^(rebuffer|split|remap|clone|gate_clone|sizeup|eco_setup)\d*"), None),

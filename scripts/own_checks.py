@@ -36,6 +36,7 @@ def checks(stage, build, bad, arguments):
     utilization_figures = ["utilization_start_pct", "utilization_end_pct"]
     banned_layout = layout
     grid_layout = layout
+    placement_layout = layout
 
     if bad:
         scan += ["--case", os.path.join(CASES, "scan_cut_chain.txt")]
@@ -46,6 +47,7 @@ def checks(stage, build, bad, arguments):
         utilization_figures = ["utilization_start_pct"]
         banned_layout = os.path.join(CASES, "banned_cell.def")
         grid_layout = os.path.join(CASES, "grid_moved.def")
+        placement_layout = os.path.join(CASES, "placement_moved.def")
 
     hold = python + ["scripts/hold_area.py", "--def", hold_layout]
     utilization = python + ["scripts/utilization.py", "--floorplan", floorplan, "--final", layout]
@@ -56,14 +58,19 @@ def checks(stage, build, bad, arguments):
         ("hold_area", hold, {}, ["hold_area_pct"]),
         ("utilization", utilization, {}, utilization_figures),
     ]
-    # an ECO database holds no banned master, and keeps the frozen power grid
+    # An ECO database holds no banned master, and keeps the frozen power grid, macros and the
+    # places of the cells that it did not resize.
     if arguments.frozen:
-        start = os.path.join(CASES, "grid_start.def") if bad else os.path.join(ROOT, arguments.frozen, "final.def")
+        frozen = os.path.join(ROOT, arguments.frozen, "final.def")
+        start = os.path.join(CASES, "grid_start.def") if bad else frozen
+        placed_start = os.path.join(CASES, "hold_heavy.def") if bad else frozen
         found += [
             ("banned", python + ["scripts/cell_census.py", "--def", banned_layout, "--limit-banned", "0"], {},
              ["banned_instances"]),
             ("grid", python + ["scripts/compare_grid.py", "--start", start, "--final", grid_layout], {},
              ["grid_changes"]),
+            ("placement", python + ["scripts/compare_placement.py", "--start", placed_start, "--final", placement_layout],
+             {}, ["placement_moved"]),
         ]
     return found
 
