@@ -96,15 +96,19 @@ drc-full: $(DRC_GDS)
 	rm -rf $(DRC_FULL_DIR)
 	-python3 $(DRC_DECK) --path=$(DRC_GDS) --topcell=valbonne_rng --run_dir=$(DRC_FULL_DIR) --mp=$(THREADS) \
 	  --no_density > $(DRC_FULL_DIR).log 2>&1
-	python3 scripts/drc_summary.py $(DRC_FULL_DIR) | tee $(DRC_FULL_DIR).txt
+	python3 scripts/drc_summary.py $(DRC_FULL_DIR) > $(DRC_FULL_DIR).txt 2>&1 || { cat $(DRC_FULL_DIR).txt; exit 1; }
+	cat $(DRC_FULL_DIR).txt
 
+# Markers inside the kit's SRAM layouts are expected, so only a run that gives no report fails.
 drc-sram:
+	mkdir -p build/drc_sram
 	for name in $(SRAM_NAMES); do \
 	  rm -rf build/drc_sram/$$name; \
 	  python3 $(DRC_DECK) --path=$(KIT_REF)/sg13g2_sram/gds/$$name.gds --topcell=$$name \
 	    --run_dir=build/drc_sram/$$name --mp=$(THREADS) --no_density > build/drc_sram/$$name.log 2>&1; \
-	  echo "$$name"; python3 scripts/drc_summary.py build/drc_sram/$$name | tee build/drc_sram/$$name.txt; \
-	done; true
+	  echo "$$name"; python3 scripts/drc_summary.py build/drc_sram/$$name > build/drc_sram/$$name.txt 2>&1; \
+	  cat build/drc_sram/$$name.txt; grep -q '^DRC markers' build/drc_sram/$$name.txt || exit 1; \
+	done
 
 # floorplan and scan targets
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(BLOCK)/settings
@@ -133,5 +137,7 @@ doc/images/routed.png: $(FLOW)/final.odb scripts/routed_picture.tcl
 clean-flow:
 	rm -f $(FLOW)/*.odb $(FLOW)/*.key $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.gds $(FLOW)/*.spef
 
-include checks.mk
 include kit.mk
+include eco.mk
+include handoff.mk
+include checks.mk

@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci model-tests unit-tests vectors-check bench-bad function-checks equivalence-placed early
 
 # the landing checks, in the order of their cost
-ci: model-tests unit-tests vectors-check bench-bad kit-update-bad function-checks ci-place check-floorplan check-floorplan-bad equivalence-placed early
+ci: model-tests unit-tests vectors-check bench-bad kit-update-bad check-views-bad function-checks ci-place check-floorplan check-floorplan-bad equivalence-placed early
 
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -54,9 +54,27 @@ own-checks-placed: $(FLOW)/6_clock.odb
 own-checks-bad: $(FLOW)/final.odb
 	$(OWN_CHECKS) --bad
 
-# everything from the RTL to GDS, then the sign-off command and the own checks
-.PHONY: signoff
+own-checks-eco: $(ECO)/final.odb
+	$(OWN_CHECKS) --layout $(ECO) --name valbonne_rng_eco --frozen $(FLOW) --floorplan $(FLOW)/floorplan.def \
+	  --chains $(FLOW)/scan_chains.txt
 
-signoff: final
-	$(MAKE) own-checks own-checks-bad
+own-checks-eco-bad: $(FLOW)/final.odb
+	$(OWN_CHECKS) --bad --name valbonne_rng_eco --frozen $(FLOW)
+
+# Both databases from the RTL to GDS, each followed by the sign-off command and the own checks.
+# The ECO starts only from a frozen layout whose DEF is the signed-off one.
+SIGNOFF_ECO_CONFIG = signoff/valbonne_rng_eco.toml
+.PHONY: signoff signoff-frozen signoff-eco own-checks-eco own-checks-eco-bad
+
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: final
+	$(MAKE) handoff check-views HANDOFF_NAME=frozen
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks own-checks-bad
+
+signoff-eco: signoff-frozen
+	$(MAKE) eco eco-check-gds eco-record
+	$(MAKE) handoff check-views HANDOFF_NAME=eco
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks-eco own-checks-eco-bad
