@@ -29,7 +29,10 @@ set ::clock(branch_spacing) 400.0
 set ::clock(leaf_gap) 6.0
 set ::clock(delay_buffer) sg13g2_buf_2
 set ::clock(delay_limit) 12
-set ::clock(sram_lead) 0.3
+# Routed and extracted at the slow corner, the leads come out 0.05 to 0.18 ns above their
+# placement estimates (0.46 ns for a target of 0.3 ns), so the target is set lower, to keep the
+# routed leads near the 0.3 ns of the hold budget and the earliest SRAM pin within the skew limit.
+set ::clock(sram_lead) 0.15
 set ::clock(sram_lead_tolerance) 0.05
 set ::clock(neighbour_radius) 150.0
 
