@@ -14,8 +14,20 @@ ECO_ENV = FLOW_BUILD=$(1) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATF
 
 .PHONY: eco eco-record eco-check-gds eco-frozen-bad eco-record-bad
 
-eco: $(ECO)/final.gds $(ECO)/reports/shift_summary.rpt
+eco: $(ECO)/final.gds $(ECO)/reports/shift_summary.rpt $(ECO)/synth.v $(ECO)/frozen_mapped.def
 	cat $(ECO)/reports/eco_summary.rpt $(ECO)/reports/shift_summary.rpt
+
+# The synthesized netlist on the updated kit, with each banned cell as the ECO replaces it, is the
+# reference that sign-off compares the ECO netlist with.
+$(ECO)/synth.v: $(SYNTH_NETLIST) scripts/eco_reference.py
+	mkdir -p $(ECO)
+	python3 scripts/eco_reference.py $(SYNTH_NETLIST) $@
+
+# The frozen layout on the updated kit's cell names, which is what sign-off can read with the
+# updated kit's LEF, and what its frozen check compares the ECO layout with.
+$(ECO)/frozen_mapped.def: $(FROZEN)/final.def scripts/eco_reference.py
+	mkdir -p $(ECO)
+	python3 scripts/eco_reference.py $(FROZEN)/final.def $@
 
 # Keyed on content like the flow's stages, with the frozen stage's key and the updated kit's files.
 # The kit's changes.txt is the target that derives the kit, and the files it reads are hashed too.

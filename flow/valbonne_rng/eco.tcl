@@ -276,10 +276,13 @@ proc clear_wires {} {
   return [dict size $nets]
 }
 
+# The router mends antennas of the nets it routes by jumpers and diodes, and its diodes are listed.
 proc route_changed_nets {} {
   file delete $::reports/eco_drc.rpt
+  set before [cell_state]
   detailed_route -bottom_routing_layer $::route(bottom_layer) -top_routing_layer $::route(top_layer) \
     -output_drc $::reports/eco_drc.rpt
+  note_changes $before antenna
 }
 
 proc replace_banned {} {
