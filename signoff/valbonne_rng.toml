@@ -27,6 +27,19 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# hand-off views, rebuilt by make handoff HANDOFF_NAME=frozen
+[[rebuilt]]
+committed = "views/frozen/*.lef"
+built = "build/handoff/frozen/*.lef"
+
+[[rebuilt]]
+committed = "views/frozen/*.lib"
+built = "build/handoff/frozen/*.lib"
+
+[[rebuilt]]
+committed = "views/frozen/valbonne_rng_*.sdc"
+built = "build/handoff/frozen/valbonne_rng_*.sdc"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
