@@ -1,0 +1,193 @@
+Integration
+===========
+
+``valbonne_rng`` is a hard block of 2,372.64 x 1,493.10 um with its signal pins on three edges,
+its clock pin at the south-west corner and its supply pins on TopMetal1. It is delivered as two
+databases of the same RTL and the same outline: the frozen database, built on the kit as
+installed, and the ECO database, which takes the later kit release (no delay gates, drive-1
+buffers or drive-1 inverters, and 10% more capacitance on Metal2 to Metal5). The chip takes the
+ECO database.
+
+Databases
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Database
+     - Kit
+     - Built by
+   * - frozen
+     - as installed (cells, LEF, Liberty and extraction rules of the open flow's platform)
+     - ``make final``, into ``build/flow``
+   * - ECO
+     - the later release, derived from the installed kit by ``make kit-update`` into
+       ``build/kit_update``
+     - ``make eco``, into ``build/eco``, from the signed-off frozen database
+
+Both databases are signed off against the same limits. ``README.md`` gives the figures and the
+commit of each, and ``runs/eco.rst`` lists every instance that the ECO added or resized.
+
+Views
+-----
+
+``make handoff HANDOFF_NAME=frozen`` and ``make handoff HANDOFF_NAME=eco`` write the views of one
+database into ``build/handoff/NAME``, and ``make views`` copies the LEF, Liberty and SDC views into
+``views/NAME``, where they are committed. The sign-off command compares the committed views with
+the rebuilt ones. ``make check-views`` checks each set against its database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``valbonne_rng.gds``, ``valbonne_rng.def``
+     - the layout, merged with the kit's cell and SRAM layouts
+   * - ``valbonne_rng.lef``
+     - abstract: signal pins on their layers, obstructions on Metal1 to Metal5, supply pins
+       ``VDD`` and ``VSS`` on TopMetal1
+   * - ``valbonne_rng_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - timing models, each written in a session of its own with only that corner's Liberty and
+       parasitics loaded, from the functional constraints without input drivers
+   * - ``valbonne_rng.v``, ``valbonne_rng_physical.v``
+     - netlist without and with the physical-only cells (fill, antenna diodes)
+   * - ``valbonne_rng_CORNER.spef``
+     - parasitics at each corner's wire values (maximum at slow, nominal at typical, minimum at
+       fast); the ECO's with the raised capacitance
+   * - ``valbonne_rng_func.sdc``, ``valbonne_rng_shift.sdc``
+     - the block's constraints in each mode, standing alone, with every clock arrival resolved
+       to a number
+   * - ``sha256.txt``
+     - SHA-256 of the GDS, DEF, SPEF and netlists
+
+The timing models hold the block's setup, hold and clock-to-output arcs at each port, related to
+``clk`` also for the AXI ports, because ``axi_clk`` is made inside the block. Their figures
+include the block's 5% on-chip variation derates, so the chip's own cell derates apply to the
+arcs' delays but no further check derate, and they hold no clock uncertainty, which the chip's
+constraints add. The writer of the models times each late path with the block's other outputs at
+the largest load of their tables and each early path with them unloaded. Ports whose paths cross
+a net that also drives an output therefore read pessimistic against the block's own sign-off at
+10 fF: up to 1.44 ns of clock-to-output at ``s_axi_rdata[31]`` and 0.12 ns of setup at
+``s_axi_awvalid`` at the slow corner. None reads optimistic. ``make check-views`` compares every
+port's setup, hold and clock-to-output with the timer on the full database at each corner,
+within 2 ps for setup and hold and 5 ps for clock-to-output, or within the bracket that those two
+loads give. ``scan_out[7]`` and ``s_axi_rresp[0]`` are driven by one net, which a LEF cannot state.
+
+Pins
+----
+
+Signal pins are 2 um apart on Metal3 on the west and east edges and on Metal2 on the south
+edge. The north edge has none. The ports and their timing are specified in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Ports
+     - Place (from the south-west corner)
+   * - west
+     - ``dm_sample0``, ``dm_valid0``, ``dm_rate0``
+     - y 373 to 535 um
+   * - west
+     - ``dm_epoch``
+     - y 758 um
+   * - west
+     - ``dm_sample1``, ``dm_valid1``, ``dm_rate1``
+     - y 995 to 1,083 um
+   * - east
+     - ``res_data``, ``res_valid``, ``res_ready``, ``axi_phase``, ``axi_rst_n``, ``s_axi_*``
+     - y 52 to 812 um (three unread ``AxPROT`` bits spread further)
+   * - south
+     - ``clk``
+     - x 30.24 um, beside the south-west corner
+   * - south
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x 270 to 2,354 um
+
+Clock
+-----
+
+``clk`` enters at the south-west corner. The block's tree, built from that pin, reaches every
+register at a mean of about 2.05 ns at the slow corner, and its SRAMs about 0.35 ns earlier on
+purpose. The chip's tree must arrive at ``clk`` with that insertion delay in mind. The port
+budgets below are taken against the block's own clock arrival at the registers on each port,
+which is what the sign-off command times. The insertion delay and skew of each database,
+SRAM clock pins included, are given in ``README.md``.
+
+``axi_clk`` is made inside the block from ``clk``. ``axi_phase`` tells the chip which core edge
+starts an AXI cycle, as :doc:`interface` describes.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Ports
+     - Mode
+     - Input delay (max)
+     - Output delay (max)
+     - Clock
+   * - ``dm_*``
+     - func
+     - 3.4 ns
+     - none
+     - ``clk``
+   * - ``res_data``, ``res_valid``, ``res_ready``, ``axi_phase``
+     - func
+     - 4.3 ns
+     - 4.3 ns
+     - ``clk``
+   * - ``s_axi_*``
+     - func
+     - 8.5 ns
+     - 8.5 ns
+     - ``axi_clk``
+   * - ``rst_n``, ``axi_rst_n``, ``scan_*``, ``test_mode``
+     - func
+     - 2.1 ns
+     - 2.1 ns
+     - ``clk``
+   * - every port
+     - shift
+     - 10 ns
+     - 10 ns
+     - ``clk`` at 40 ns
+
+Minimum delays are 0 ns. Every input is driven by a ``sg13g2_buf_4`` and every output loads 10 fF
+in the block's own sign-off. The integration SDCs hold the same figures.
+
+Resets, test mode and scan
+--------------------------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are asynchronous at the
+pin, asserted at once and released through two-flop synchronizers on ``clk``. Their behaviour
+alone and together is in :doc:`interface`. ``test_mode`` high bypasses the synchronizers, holds
+the AXI clock divider open and makes every register run on ``clk``. The chip must hold
+``test_mode`` and ``scan_en`` low in functional operation.
+
+Eight scan chains of 790 or 791 flops run from ``scan_in[i]`` to ``scan_out[i]``, with
+``scan_en`` high to shift at 25 MHz. A chain that passes between ``clk`` and ``axi_clk`` registers
+has a lockup latch there (four in all). In functional mode ``scan_out`` shows the last flop of
+each chain and must be ignored.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are block pins on TopMetal1: 31 straps of each net, 2.2 um wide, running
+north to south at a pitch of 75.6 um, over a Metal5 grid and Metal1 rails. The block uses
+nothing above TopMetal1, and TopMetal2 is left to the chip. The static IR drop of the block is
+computed with every TopMetal1 strap held at the supply over its whole length, which stands for a
+chip grid that crosses all 62 straps on TopMetal2, densely along their length. A chip grid that
+feeds the straps at fewer points adds drop along them, and that drop, like the chip's own, comes
+out of the chip's share of the 3% limit.
+
+Density and fill
+----------------
+
+The block holds filler cells in its rows but no metal fill, and the kit's density rules were not
+run on it. Metal and active fill, and the density checks, belong to the chip.
