@@ -1,5 +1,7 @@
 SIGNOFF_CONFIG = signoff/valbonne_rng.toml
 SIGNOFF_JOBS ?= 8
+# --release applies the release bars to the whole runs of make signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci model-tests unit-tests vectors-check bench-bad function-checks equivalence-placed early
 
@@ -70,11 +72,11 @@ signoff: signoff-frozen signoff-eco
 
 signoff-frozen: final
 	$(MAKE) handoff check-views HANDOFF_NAME=frozen
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks own-checks-bad
 
 signoff-eco: signoff-frozen
 	$(MAKE) eco eco-check-gds eco-record
 	$(MAKE) handoff check-views HANDOFF_NAME=eco
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks-eco own-checks-eco-bad
