@@ -121,3 +121,35 @@ with ideal clocks.
      - 0
      - 0
      - 37,250, 733,168
+   * - ``kit_update.rst``
+     - updated kit derived, frozen layout extracted with both kits
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - every net's capacitance x 1.1000
+   * - ``closure.rst``, first rebuild
+     - installed cell set, fixed outline, DR-12 RTL, whole sign-off run
+     - 0.888
+     - 0
+     - 0.076
+     - 0
+     - 0
+     - 35,621, 707,220; record failed, skew 0.581 ns (own)
+   * - ``closure.rst``, SRAM lead 0.15 ns (commit 706af77)
+     - frozen database, whole sign-off run, ``SIGNOFF PASS``
+     - 0.973
+     - 0
+     - 0.093
+     - 0
+     - 0
+     - 35,630, 708,173; 7,911 banned
+   * - ``eco.rst`` (commit 706af77)
+     - kit-update ECO, whole sign-off run at raised capacitance, ``SIGNOFF PASS``
+     - 0.739
+     - 0
+     - 0.101
+     - 0
+     - 0
+     - 37,192, 733,094; 0 banned
