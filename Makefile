@@ -89,6 +89,7 @@ drc: $(FLOW)/final.gds
 # run on one core for most of an hour, so this stays out of the sign-off run. Each SRAM's own layout
 # goes through the same deck, to tell markers inside the kit's macros from the block's.
 DRC_GDS ?= $(FLOW)/final.gds
+DRC_DEF ?= $(FLOW)/final.def
 DRC_FULL_DIR ?= $(FLOW)/drc_full
 DRC_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 .PHONY: drc-full drc-sram
@@ -96,7 +97,8 @@ drc-full: $(DRC_GDS)
 	rm -rf $(DRC_FULL_DIR)
 	-python3 $(DRC_DECK) --path=$(DRC_GDS) --topcell=valbonne_rng --run_dir=$(DRC_FULL_DIR) --mp=$(THREADS) \
 	  --no_density > $(DRC_FULL_DIR).log 2>&1
-	python3 scripts/drc_summary.py $(DRC_FULL_DIR) > $(DRC_FULL_DIR).txt 2>&1 || { cat $(DRC_FULL_DIR).txt; exit 1; }
+	python3 scripts/drc_summary.py $(DRC_FULL_DIR) --def $(DRC_DEF) > $(DRC_FULL_DIR).txt 2>&1 || \
+	  { cat $(DRC_FULL_DIR).txt; exit 1; }
 	cat $(DRC_FULL_DIR).txt
 
 # Markers inside the kit's SRAM layouts are expected, so only a run that gives no report fails.
