@@ -16,9 +16,12 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is sized from the synthesized netlist. Its area is the standard-cell area plus the
-macro area, divided by the starting utilization of 0.52, and it is 1.6 times as wide as tall.
-The height is rounded to whole rows of 3.78 um and the width to whole sites of 0.48 um.
+The outline was sized at RTL freeze from the synthesized netlist of commit 294f5d2, and is
+frozen since: the floorplan settings hold the die and core as fixed values, and the floorplan
+reports each new netlist's starting utilization in them (51.91% for the netlist of the frozen
+database). The core area was the standard-cell area plus the macro area, divided by the starting
+utilization of 0.52, 1.6 times as wide as tall, with the height rounded to whole rows of 3.78 um
+and the width to whole sites of 0.48 um.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +106,7 @@ sites and rows from the core corner, which also puts it on the 0.005 um manufact
      - 853.44, 703.08
 
 The macros are found by master and instance name, and their positions are computed from the
-outline, so a new netlist moves them with the core.
+outline.
 
 The west column holds the fold banks flush with the core's west edge. Above a south strip of
 40 um, channel 0's pair comes first and channel 1's pair above it. Within a pair the lower bank
