@@ -409,6 +409,22 @@ inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``), and raises the capacitance of Met
 and repairs timing at the raised capacitance. The stage summaries count the banned instances, and
 ``scripts/cell_census.py`` splits them by the step that placed them.
 
+Kit-update ECO
+--------------
+
+``make kit-update`` derives the later kit release from the installed kit into
+``build/kit_update`` (``scripts/derive_kit.py``, record in ``runs/kit_update.rst``). ``make eco``
+then runs ``flow/valbonne_rng/eco.tcl`` on the frozen DEF, once its SHA-256 matches
+``runs/frozen_def.sha256``. The stage reads the updated technology LEF and wire values, times the
+layout on the raised-capacitance extraction at the slow and fast corners, and swaps every banned
+instance in place: ``sg13g2_buf_1`` and ``sg13g2_inv_1`` become their drive-2 cells and every
+delay gate an ``sg13g2_buf_2``, which keeps its ``hold`` name. It then repairs slew, capacitance
+and fanout, setup and hold, with every unchanged cell locked, legalizes only the changed cells,
+routes the nets on changed or moved pins again, repairs antennas and fills. Macros, the clock
+trunk and SRAM branches, pins, outline and grid stay as frozen, and the stage stops if any of
+them moves. Every change is listed with its reason in ``build/eco/eco_changes.tsv``, from which
+``make eco-record`` writes ``runs/eco_changes.txt`` and the figures of ``runs/eco.rst``.
+
 Routing
 -------
 
@@ -603,3 +619,11 @@ turned, without halo or overlapping another) and on an unconnected supply pin or
      - shows the check refusing a bad floorplan
    * - ``make pictures``
      - redraws the two pictures from the placed DEF
+   * - ``make kit-update``
+     - the updated kit in ``build/kit_update``
+   * - ``make eco``
+     - the ECO database in ``build/eco``, its GDS and scan shift timing
+   * - ``make handoff``
+     - the hand-off views of one database (``HANDOFF_NAME`` frozen or eco)
+   * - ``make drc-full``
+     - the kit's whole DRC deck without density rules, on the frozen GDS
