@@ -128,7 +128,7 @@ Results
 
 The figures below come from the frozen database ``build/flow/final.def`` (DEF sha256
 f9d217025c5af7fd) and the ECO database ``build/eco/final.def`` (DEF sha256 4853d780fccda7ea), built
-at commit c4ae7eb-dirty.
+at commit a16ef60.
 
 .. list-table::
    :header-rows: 1

@@ -153,3 +153,11 @@ with ideal clocks.
      - 0
      - 0
      - 37,192, 733,094; 0 banned
+   * - ``release.rst`` (commit a16ef60)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, both ``SIGNOFF PASS``
+     - 0.973 frozen, 0.739 ECO
+     - 0
+     - 0.093 frozen, 0.101 ECO
+     - 0
+     - 0
+     - 35,630 and 37,192; same DEFs as recorded
