@@ -71,7 +71,11 @@ Open:
   (`runs/fft_width.rst`), and the plan is corrected to about 37,000 placed cells.
 - The static IR drop is computed with the block fed over all of its TopMetal1 straps, which
   stands for the chip's grid above them; the chip's share of the 3% is not known here.
-- The kit's whole DRC deck without density rules: FULL_DRC_PLACEHOLDER
+- The kit's whole DRC deck without density rules (`make drc-full`, `runs/drc_full.rst`): its 37
+  tables of ordinary rules on the frozen GDS give only 4,608 `metal1_pin_Offgrid` markers, all
+  inside the kit's 1P SRAM layouts and the same count as on the bare SRAMs. Its extra rules had
+  not finished after 2 h 40 min and are not known, for either GDS; sign-off runs the deck
+  without them.
 - The density rules belong to the filled chip and were not run on the block, which has no metal
   fill.
 - One mutant survives (`u_ch1.in_epoch` not reset); `tb/README.rst` shows why no test at the
