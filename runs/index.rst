@@ -161,3 +161,11 @@ with ideal clocks.
      - 0
      - 0
      - 35,630 and 37,192; same DEFs as recorded
+   * - ``drc_full.rst``
+     - kit's full DRC deck without density on the frozen GDS
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - 4,608, all inside the 1P SRAM layouts; extra rules unfinished
+     - release frozen GDS

@@ -39,7 +39,7 @@ extracted parasitics; the ECO's with Metal2 to Metal5 capacitance raised by 10%.
 | Search time | at most 16,000 cycles | 12,477 cycles (longest) | 12,477 cycles |
 | Size | about 31,000 placed cells (corrected plan 29,300 synthesized, 37,000 placed) | 35,630 placed cells, 29,168 synthesized | 37,192 placed cells |
 | Banned cells of the later kit | none in the ECO database | 7,911 (census in `runs/closure.rst`) | 0 (own) |
-| DRC, LVS, antennas | clean | 0 markers, matched, 0 violations | 0 markers, matched, 0 violations |
+| DRC, LVS, antennas | clean | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations |
 | Power, bench workload | reported | 48.9 mW | 49.6 mW |
 
 ## Status
