@@ -67,7 +67,7 @@ SDC views are committed in `views/` and compared with the rebuilt ones by sign-o
 Open:
 
 - The placed count is 35,630 cells in the frozen database and 37,192 after the ECO, against the
-  mission's 31,000. `FFT_WIDTH` stays at 18 because 16 and 17 lose a search of the bench
+  first plan's 31,000. `FFT_WIDTH` stays at 18 because 16 and 17 lose a search of the bench
   (`runs/fft_width.rst`), and the plan is corrected to about 37,000 placed cells.
 - The static IR drop is computed with the block fed over all of its TopMetal1 straps, which
   stands for the chip's grid above them; the chip's share of the 3% is not known here.
