@@ -643,7 +643,7 @@ by epsilon chips, with ``|epsilon| <= 1/2``, and A is the amplitude::
 
 so E - L = 2 (1 - R1) A epsilon. The sum E + L = A (1 + R1) is only 0.117 A for T4B, too
 small to divide by, and P falls as the error grows. What the prompt loses, half the difference
-makes up exactly, because ``|E - L| / 2 = (1 - R1) |A| |epsilon|``, and the amplitude
+makes up exactly, because ``|E - L| / 2 = (1 - R1) |A| |epsilon|``, and the amplitude::
 
     S = sign(P) (|P| + |E - L| / 2)
 
