@@ -52,7 +52,7 @@ Extra rules
 
 The extra rules run as one more part of the deck (``sg13g2_maximal``), in deep mode on one
 KLayout process. On the earlier GDS it was stopped after 88 minutes without a result. On the
-release GDS it started at 23:03 and had not finished at 01:45, after 2 h 40 min and 167 minutes of
+release GDS it started at 23:03 and had not finished at 02:48, after 3 h 45 min and 234 minutes of
 processor time, with no output in its log. Its result is therefore not known, and the extra rules
 stay open for the frozen and the ECO GDS.
 

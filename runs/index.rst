@@ -167,5 +167,5 @@ with ideal clocks.
      - not timed
      - not timed
      - not routed here
-     - 4,608, all inside the 1P SRAM layouts; extra rules unfinished
+     - 4,608, all inside the 1P SRAM layouts; extra rules unfinished after 3 h 45 min
      - release frozen GDS

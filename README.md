@@ -74,7 +74,7 @@ Open:
 - The kit's whole DRC deck without density rules (`make drc-full`, `runs/drc_full.rst`): its 37
   tables of ordinary rules on the frozen GDS give only 4,608 `metal1_pin_Offgrid` markers, all
   inside the kit's 1P SRAM layouts and the same count as on the bare SRAMs. Its extra rules had
-  not finished after 2 h 40 min and are not known, for either GDS; sign-off runs the deck
+  not finished after 3 h 45 min and are not known, for either GDS; sign-off runs the deck
   without them.
 - The density rules belong to the filled chip and were not run on the block, which has no metal
   fill.
