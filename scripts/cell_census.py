@@ -16,7 +16,7 @@ ORIGINS = [
     ("fill and decap", None, re.compile(r"^(sg13g2_fill_|sg13g2_decap_)")),
     ("diodes", re.compile(r"^ANTENNA"), re.compile(r"^sg13g2_antenna")),
     ("ties", re.compile(r"^tie_"), re.compile(r"^sg13g2_tie")),
-    ("port buffers", re.compile(r"^port_buffer\d+$"), None),
+    ("port buffers", re.compile(r"^port_buffer"), None),
     ("scan-enable tree", re.compile(r"^scan_en_buf_"), None),
     ("scan lockup latches", re.compile(r"^scan_lockup_"), None),
     ("clock tree", re.compile(r"^(clkbuf_|clk_trunk|sram_clk_|clkload)"), None),

@@ -14,6 +14,7 @@ if {$::place(timing_driven)} {
 }
 
 source [file dirname [info script]]/stitch.tcl
+source [file dirname [info script]]/ports.tcl
 global_connect
 
 flow_check_constraints

@@ -7,29 +7,6 @@ flow_load 4_global_place
 set_routing_layers -signal $::floorplan(signal_layers) -clock $::floorplan(signal_layers)
 set block [ord::get_db_block]
 
-# port buffers
-# Every switching port must meet a buffer of its own. Synthesis buffers most of them, and the
-# ports that still reach logic, a tie aside, get one here.
-# The clock port is left out, because the tree stage starts its trunk with a buffer at the pin.
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  if {[$bterm getName] eq $::floorplan(clock_pin)} continue
-  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-  if {[llength $masters] == 0} continue
-  if {[llength $masters] == 1 && [string match $::place(port_buffer_pattern) [lindex $masters 0]]} continue
-  if {[lsearch -glob $masters $::place(tie_pattern)] >= 0} continue
-  lappend port_buffers [insert_buffer -buffer_cell $::place(port_buffer) -net [$net getName] \
-    -buffer_name port_buffer -net_name port_net]
-}
-puts "port buffers inserted: [llength $port_buffers]"
-
-# timing repair would otherwise take the port buffer of a long reset net out again
-foreach buffer $port_buffers {
-  set_dont_touch $buffer
-}
-
 estimate_parasitics -placement
 repair_design -slew_margin $::place(slew_margin) -cap_margin $::place(cap_margin)
 detailed_placement

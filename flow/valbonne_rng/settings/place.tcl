@@ -1,8 +1,7 @@
 set ::place(density) 0.62
 set ::place(timing_driven) 1
 set ::place(port_buffer) sg13g2_buf_4
-set ::place(port_buffer_pattern) sg13g2_buf_*
-set ::place(tie_pattern) sg13g2_tie*
+set ::place(port_buffer_prefix) port_buffer_
 set ::place(slew_margin) 10
 set ::place(cap_margin) 10
 set ::place(worst_paths) 40
