@@ -126,6 +126,20 @@ check-floorplan-bad:
 	then echo "bad floorplan passed the check"; exit 1; \
 	else echo "bad floorplan refused, as expected"; fi
 
+# the check must refuse a placed design whose ports are not isolated, each fault by its own rule
+PORT_FAULTS = 'res_data[0]: block logic' 'res_data[1]: scan input' 'scan_out[0]: scan output without' \
+  'dm_sample0[0]: input port net' 'res_data[2]: port buffer not named'
+.PHONY: check-ports-bad
+
+check-ports-bad:
+	@mkdir -p build/ports_bad
+	@if $(CHECK_FLOORPLAN) --floorplan tests/cases/ports_bad.def --placed tests/cases/ports_bad.def \
+	  > build/ports_bad/check_floorplan.log; then echo "ports_bad passed the check"; exit 1; fi
+	@for fault in $(PORT_FAULTS); do \
+	  grep -F "FAIL port $$fault" build/ports_bad/check_floorplan.log || { echo "ports_bad: no fault $$fault"; exit 1; }; \
+	done
+	@echo "ports_bad refused, as expected"
+
 pictures: $(FLOW)/5_place.odb
 	mkdir -p doc/images
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) scripts/pictures.tcl \

@@ -1,9 +1,10 @@
 Own checks
 ==========
 
-Five short scripts measure the targets of ``valbonne_rng`` that the sign-off command does not
+Six short scripts measure the targets of ``valbonne_rng`` that the sign-off command does not
 judge: the scan chains, unknown control outputs after reset, the clock tree's insertion delay and
-skew with the SRAM clock pins included, the area of hold repair, and the utilization. Three more
+skew with the SRAM clock pins included, the area of hold repair, the utilization, and the
+isolation of every port by a buffer of its own. Three more
 judge the ECO database against the frozen one: no banned cell, an unchanged power grid, and the
 macros and unresized cells in their frozen places. Their limits are those of the specification's
 Targets table and of the kit update. Each script prints one line per figure, and
@@ -45,6 +46,10 @@ Targets table and of the kit update. Each script prints one line per figure, and
      - ``scripts/utilization.py``
      - reported only
      - ``build/flow/final.def``
+   * - ``port_violations``
+     - ``scripts/check_ports.py``
+     - 0
+     - ``build/flow/final.def`` and ``build/eco/final.def``
    * - ``banned_instances``
      - ``scripts/cell_census.py``
      - 0
@@ -170,6 +175,119 @@ layout and reported. It includes the clock tree, the scan-enable tree and all re
 The case ``tests/cases/util_small_outline.def`` is a floorplan with the twiddle SRAM and 40 cells
 on an outline too small for them, at 58.51%. The check fails on it.
 
+Port isolation
+--------------
+
+Chip integration requires every signal port to be isolated by a buffer of its own.
+``scripts/check_ports.py`` reads the cells, ports and nets of a DEF, takes the direction of each
+cell and SRAM pin from the kit's LEF files, and holds every port to these rules:
+
+* The net of an output port holds the port and the output of one buffer (``sg13g2_buf_*``), and
+  no other pin.
+* The net of an input port drives the input of one buffer. Antenna diodes (``sg13g2_antennanp``)
+  may also sit on it.
+* The buffer is named after its port, with the prefix ``place(port_buffer_prefix)`` of the flow
+  settings and each run of characters other than letters, digits and underscores turned into one
+  underscore (``res_data[36]`` is buffered by ``port_buffer_res_data_36``). The clock port is
+  buffered by the root of the clock trunk, ``clk_trunk_0``.
+* The buffer of each scan output is driven by the Q pin of the last element of its chain in the
+  scan chain list, directly or through hold and repair buffers, and no scan input (SCD) sits on
+  any port net.
+* A cell named as a port buffer sits on the net of the port that it names, and has no port on its
+  other side.
+
+Every rule that a port breaks counts once, in one of the categories below, and
+``port_violations`` is the total. An input that nothing reads needs no buffer, so it is listed
+but not counted. Supply pins are not judged. A missing file or setting, a DEF section whose count
+differs from its entries, an unreadable net or chain line, and a pin without a direction in the
+LEF files stop the check, which then fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Category
+     - Rule broken
+   * - ``no_net``
+     - no net connects the port
+   * - ``output_driver``
+     - the output is not driven by exactly one buffer
+   * - ``output_logic``
+     - block logic is on the output's net
+   * - ``scan_pin``
+     - a scan input is on the port's net
+   * - ``shared_net``
+     - a second port is on the net
+   * - ``scan_out``
+     - the scan output has no buffer of its own on the end of its chain
+   * - ``input_logic``
+     - the input drives more than its buffer
+   * - ``foreign_buffer``
+     - the port's buffer is not named as its own, such as a timing-repair ``rebuffer`` cell
+   * - ``stray_buffer``
+     - a cell named as a port buffer is not on its port
+
+``scripts/check_floorplan.py`` holds the placed design to the same rules in CI, with the
+functions of ``check_ports.py``. The ends of the chains are taken from its own trace, and the
+clock port is not judged there, because the clock tree stage adds the trunk buffer.
+
+The case ``tests/cases/ports_bad.def``, with its chain in ``tests/cases/ports_bad_chains.txt``,
+has ten ports, and five of them are broken. ``res_data[0]`` feeds an inverter, ``res_data[1]``
+feeds the scan input of the next flop, ``scan_out[0]`` is driven by the last flop without a
+buffer, ``dm_sample0[0]`` drives a delay gate and ``res_data[2]`` is driven by ``rebuffer7``.
+The check counts 6 violations, since ``scan_out[0]`` also breaks the output rule, and fails.
+``make check-ports-bad`` runs the placed-design check on the same case and requires each of the
+five faults.
+
+The databases of release 1.0 fail the check as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Category
+     - Frozen ``final.def``
+     - ECO ``final.def``
+     - ``ci_place.def``
+   * - ``output_driver``
+     - 0
+     - 0
+     - 87
+   * - ``output_logic``
+     - 25
+     - 25
+     - 24
+   * - ``scan_pin``
+     - 75
+     - 75
+     - 84
+   * - ``shared_net``
+     - 6
+     - 6
+     - 6
+   * - ``scan_out``
+     - 8
+     - 8
+     - 8
+   * - ``input_logic``
+     - 1
+     - 0
+     - 167
+   * - ``foreign_buffer``
+     - 283
+     - 284
+     - 30
+   * - ``port_violations``
+     - 398
+     - 398
+     - 406
+
+That release numbered its port buffers (``port_buffer5790``), so 248 of the frozen database's
+``foreign_buffer`` counts are buffers of their own port under the old names. The other 35 are 29
+timing-repair buffers (27 AXI read-data outputs, ``rst_n`` and ``axi_rst_n``) and 6 hold buffers
+on AXI inputs. ``scan_out[5]`` to ``scan_out[7]`` share their nets with ``s_axi_rdata[5]``,
+``s_axi_rvalid`` and ``s_axi_rresp[1]``. The ECO swapped the delay gate on ``dm_sample0[5]``
+for a buffer, which moves that port from ``input_logic`` to ``foreign_buffer``. The placed
+design of that release had no port buffers yet, and its clock port was not judged.
+
 Results
 -------
 
@@ -203,6 +321,9 @@ wires extracted by the flow's rules, and on the bad cases of ``tests/cases``.
    * - ``utilization_end_pct``
      - 57.35
      -
+   * - ``port_violations``
+     - 398 (release 1.0, see Port isolation)
+     - 6
 
 On the final layout the SRAM clock pins arrive 0.305 ns ahead of the register mean of 1.980 ns,
 and the earliest sink is the spectrum bank ``u_search.u_spec_a1``.

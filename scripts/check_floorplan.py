@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import check_ports
+
 UTILIZATION_TOLERANCE = 1.0
 COLUMN_TOLERANCE = 5.0
 CLOCK_CORNER_REACH = 50.0
@@ -299,8 +301,31 @@ def check(arguments):
             if not components[name]["master"].startswith(SCAN_FLOPS):
                 faults.append(f"chain element {name} is not a scan flop")
 
+    # port isolation
+    # The clock port is not judged here, because its buffer is the trunk root that the tree stage adds.
+    out_port = settings["scan.out_port"][0]
+    ends = {f"{out_port}[{chain}]": flops[-1] for chain, flops in enumerate(chains) if flops}
+    prefix = settings.get("place.port_buffer_prefix", [None])[0]
+    port_violations = []
+    notes = []
+    try:
+        if not prefix:
+            raise ValueError("the place settings name no port buffer prefix")
+        ports = check_ports.read_layout(arguments.placed)
+        directions = check_ports.read_directions(set(ports["components"].values()))
+        scan_outputs = {f"{out_port}[{chain}]" for chain in range(wanted)}
+        port_violations, notes = check_ports.check_ports(ports, directions, prefix, settings["floorplan.clock_pin"][0],
+                                                         scan_outputs, ends, clock_tree=False)
+    except (OSError, ValueError) as error:
+        faults.append(f"port isolation not checked: {error}")
+    titles = dict(check_ports.CATEGORIES)
+    for category, port, detail in port_violations:
+        faults.append(f"port {port}: {titles[category]}: {detail}")
+    for note in notes:
+        print(f"NOTE {note}")
+
     print(f"starting utilization {utilization:.2f}%, {len(macros)} macros, {len(placed['pins'])} pins, "
-          f"chains {lengths}")
+          f"chains {lengths}, {len(port_violations)} port isolation faults")
     return faults
 
 

@@ -24,8 +24,9 @@ def checks(stage, build, bad, arguments):
     signoff_spef = os.path.join(ROOT, "build", "signoff", arguments.name, "parasitics", "slow_1p08V_125C.spef")
     python = [sys.executable]
 
+    chains = os.path.join(ROOT, arguments.chains or os.path.join(arguments.layout, "scan_chains.txt"))
     scan = python + ["scripts/scan_shift/run_scan_shift.py", "--netlist", netlist,
-                     "--chains", os.path.join(ROOT, arguments.chains or os.path.join(arguments.layout, "scan_chains.txt")), "--build", os.path.join(build, "scan_shift")]
+                     "--chains", chains, "--build", os.path.join(build, "scan_shift")]
     xcheck = python + ["scripts/xcheck/run_xcheck.py", "--build", os.path.join(build, "xcheck")]
     clock = shlex.split(os.environ.get("PNR", "")) + ["scripts/clock_report.tcl"]
     clock_env = {"OWN_BUILD": os.path.join(build, "clock"), "CLOCK_DEF": layout,
@@ -37,6 +38,8 @@ def checks(stage, build, bad, arguments):
     banned_layout = layout
     grid_layout = layout
     placement_layout = layout
+    ports_layout = layout
+    ports_chains = chains
 
     if bad:
         scan += ["--case", os.path.join(CASES, "scan_cut_chain.txt")]
@@ -48,6 +51,8 @@ def checks(stage, build, bad, arguments):
         banned_layout = os.path.join(CASES, "banned_cell.def")
         grid_layout = os.path.join(CASES, "grid_moved.def")
         placement_layout = os.path.join(CASES, "placement_moved.def")
+        ports_layout = os.path.join(CASES, "ports_bad.def")
+        ports_chains = os.path.join(CASES, "ports_bad_chains.txt")
 
     hold = python + ["scripts/hold_area.py", "--def", hold_layout]
     utilization = python + ["scripts/utilization.py", "--floorplan", floorplan, "--final", layout]
@@ -57,6 +62,8 @@ def checks(stage, build, bad, arguments):
         ("clock", clock, clock_env, ["clock_insertion_ns", "clock_skew_ns"]),
         ("hold_area", hold, {}, ["hold_area_pct"]),
         ("utilization", utilization, {}, utilization_figures),
+        ("ports", python + ["scripts/check_ports.py", "--def", ports_layout, "--chains", ports_chains], {},
+         ["port_violations"]),
     ]
     # An ECO database holds no banned master, and keeps the frozen power grid, macros and the
     # places of the cells that it did not resize.
