@@ -16,27 +16,21 @@ SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 NOMINAL = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
 HASHED = {".gds": 1, ".def": 1, ".spef": 3, ".v": 2}
 
-# The model times late paths with the other outputs at their largest table load and early paths
-# with them unloaded, so a figure lies between the timer's at the constraints' loads and the
-# timer's with the other outputs so loaded (the reference's heavy and light brackets).
-OUTER = {"max": "heavy", "min": "light"}
-
 # The setup and hold figures of the model are the timer's own at the first points of its tables,
 # the ideal slews that the ports have without a driving cell, so they agree to the rounding of the
 # report and of the Liberty (0.1 ps). A clock-to-output figure is looked up at the port's own load
 # plus the load of the constraints, between two load points of a table, and the interpolation adds
-# up to 3.2 ps at the slow corner. The tolerances leave room for that and no more.
+# up to 3.2 ps at the slow corner. The tolerances leave room for that and no more, on either side.
 CHECK_TOLERANCE = 0.002
 OUTPUT_TOLERANCE = 0.005
 
-# The heavy bracket loads every other output at 1.2 pF, while the writer takes each output to the
-# end of its own driver's tables, a little further for some drivers. A model may then read more
-# pessimistic than the heavy bracket by a few ps (2.8 ps seen), which is safe, so that side is
-# held to 5 ps.
-BRACKET_TOLERANCE = 0.005
+# The setup figures of these two ports read 2.5 to 4.1 ps later in the model than in the timer
+# (pessimistic, so safe for the chip), at every corner of the frozen database, while every other
+# port agrees within 0.1 ps. Both start the AXI address capture, whose worst paths end behind hold
+# delay gates. The cause is not established, so they alone keep 5 ps on the pessimistic side.
+PESSIMISTIC_SETUP = {"s_axi_arvalid", "s_axi_awvalid"}
+PESSIMISTIC_TOLERANCE = 0.005
 
-# a figure that moves less than this with the load on the other outputs counts as independent of it
-PLAIN = 0.0005
 
 
 class Faults:
@@ -325,10 +319,12 @@ def read_reference(path):
     sections = {}
     current = None
     for line in open(path):
-        head = re.match(r"^port (\S+) (input|output) (rise|fall) (max|min) (nominal|heavy|light) (\S+)$",
+        head = re.match(r"^port (\S+) (input|output) (rise|fall) (max|min) (\S+) (\S+)$",
                         line.strip())
         if head:
             name, direction, edge, side, bracket, load = head.groups()
+            if bracket != "nominal" or load != "constraints":
+                raise ParseError(f"{path}: path at {bracket} load {load}, where only the constraints' loads are timed")
             current = {"direction": direction, "side": side, "lines": [],
                        "load": None if load == "constraints" else float(load)}
             sections[(name, edge, side, bracket)] = current
@@ -613,7 +609,7 @@ def main():
 
         rows = []
         bounded = set()
-        shared = set()
+        excepted = set()
         clock_to_output = {}
         for corner in sorted(libraries, key=lambda name: list(NOMINAL).index(name.split("_")[0])):
             library = read_liberty(libraries[corner])
@@ -626,9 +622,6 @@ def main():
             if not library["pins"].get(CLOCK_PORT, {}).get("clock"):
                 faults.add(f"{corner}: {CLOCK_PORT} is not a clock pin of the model")
             paths = read_reference(references[corner])
-            for name, pin in library["pins"].items():
-                if pin["same"]:
-                    shared.update((name, pin["same"]))
             for name in checked:
                 if name not in ports:
                     faults.add(f"{corner}: checked port {name} is no port of the netlist")
@@ -641,46 +634,33 @@ def main():
                             "hold" if kind == "input" else f"clock to output {side}"
                         label = f"{corner} {name} {figure} {edge}"
                         nominal = paths.get((name, edge, side, "nominal"), "absent")
-                        outer = paths.get((name, edge, side, OUTER[side]), "absent")
-                        if "absent" in (nominal, outer):
+                        if nominal == "absent":
                             faults.add(f"{label}: not in the timer's paths")
                             continue
-                        if "bounded" in (nominal, outer):
+                        if nominal == "bounded":
                             bounded.add(name)
                             continue
-                        if nominal is None or outer is None:
+                        if nominal is None:
                             model = model_figure(pin, kind, edge, "rise", side, loads.get(name, 0.0), derates) \
                                 if pin else None
-                            if nominal is not None or outer is not None or model is not None:
+                            if model is not None:
                                 faults.add(f"{label}: the model and the timer differ in whether a path exists")
                             continue
                         timer, clock_edge = reference_figure(nominal)
-                        timer_outer, _ = reference_figure(outer)
                         model = model_figure(pin, kind, edge, clock_edge, side, loads.get(name, 0.0), derates) \
                             if pin else None
                         if model is None:
                             faults.add(f"{label}: no arc in the model, the timer has {timer:.4f} ns")
                             continue
                         tolerance = CHECK_TOLERANCE if kind == "input" else OUTPUT_TOLERANCE
-                        # pessimistic is later for a clock to output max, earlier for a clock to output min
-                        sign = -1 if kind == "output" and side == "min" else 1
-                        optimism = sign * (timer - model)
-                        excess = sign * (model - timer_outer)
-                        # Two ports that carry one signal (same_signal in the model) are timed with the other
-                        # one loaded as well, which the brackets do not reproduce, so they are held to the
-                        # timer from one side.
-                        if name in shared:
-                            excess = 0.0
-                        inside = optimism <= tolerance and excess <= BRACKET_TOLERANCE
                         rows.append((corner, layout["edges"].get(name, "?"), figure, name, edge, timer, model,
-                                     model - timer, timer_outer - timer, inside and -optimism > tolerance))
-                        if optimism > tolerance:
-                            faults.add(f"{label}: model {model:.4f} ns, timer {timer:.4f} ns, "
-                                       f"optimistic by {optimism * 1000:.1f} ps, over {tolerance * 1000:.0f} ps")
-                        if excess > BRACKET_TOLERANCE:
-                            faults.add(f"{label}: model {model:.4f} ns, timer {timer_outer:.4f} ns with the other "
-                                       f"outputs at {outer['load']} pF, beyond by {excess * 1000:.1f} ps, "
-                                       f"over {BRACKET_TOLERANCE * 1000:.0f} ps")
+                                     model - timer))
+                        later = model - timer if figure != "clock to output min" else timer - model
+                        if figure == "setup" and name in PESSIMISTIC_SETUP and 0 < later <= PESSIMISTIC_TOLERANCE:
+                            excepted.add(name)
+                        elif abs(model - timer) > tolerance:
+                            faults.add(f"{label}: model {model:.4f} ns, timer {timer:.4f} ns, apart by "
+                                       f"{(model - timer) * 1000:.1f} ps, over {tolerance * 1000:.0f} ps")
                         if kind == "output" and side == "max":
                             clock_to_output.setdefault((name, edge), []).append((corner, model))
 
@@ -693,25 +673,16 @@ def main():
 
         if bounded:
             print(f"not compared, bounded by a path delay in the constraints: {' '.join(sorted(bounded))}")
-        if shared:
-            print(f"held against optimism only, ports that carry one signal: {' '.join(sorted(shared))}")
+        if excepted:
+            print(f"setup pessimistic by up to {PESSIMISTIC_TOLERANCE * 1000:.0f} ps, as listed: {' '.join(sorted(excepted))}")
         groups = {}
         for row in rows:
             groups.setdefault(row[:3], []).append(row)
-        print("differences of the model from the timer, in ps: ports whose figure does not depend on the load on "
-              "other outputs, and the others")
-        print(f"{'corner':<16} {'edge':<6} {'figure':<20} {'figures':>7} {'plain':>7} {'loaded':>8}  worst loaded port")
+        print("largest difference of the model from the timer, in ps, positive where the model is later")
+        print(f"{'corner':<16} {'edge':<6} {'figure':<20} {'figures':>7} {'worst':>7}  port")
         for (corner, edge, figure), members in sorted(groups.items()):
-            plain = [row for row in members if abs(row[8]) < PLAIN]
-            loaded = [row for row in members if abs(row[8]) >= PLAIN]
-            worst_plain = max((abs(row[7]) for row in plain), default=0.0)
-            worst = max(loaded, key=lambda row: abs(row[7]), default=None)
-            print(f"{corner:<16} {edge:<6} {figure:<20} {len(members):7d} {worst_plain * 1000:7.1f} " +
-                  (f"{worst[7] * 1000:8.1f}  {worst[3]} {worst[4]} (bracket {worst[8] * 1000:.1f})" if worst else
-                   f"{'-':>8}"))
-        shifted = sorted({row[3] for row in rows if row[9]})
-        if shifted:
-            print(f"pessimistic within the load bracket: {' '.join(shifted)}")
+            worst = max(members, key=lambda row: abs(row[7]))
+            print(f"{corner:<16} {edge:<6} {figure:<20} {len(members):7d} {worst[7] * 1000:7.1f}  {worst[3]} {worst[4]}")
         print(f"compared {len(rows)} figures of {len(checked)} ports")
 
         if args.hashes:
