@@ -76,7 +76,7 @@ signoff-frozen: final
 	$(MAKE) own-checks own-checks-bad
 
 signoff-eco: signoff-frozen
-	$(MAKE) eco eco-check-gds eco-record
+	$(MAKE) eco eco-check-gds eco-record-compare
 	$(MAKE) handoff check-views HANDOFF_NAME=eco
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks-eco own-checks-eco-bad

@@ -12,7 +12,7 @@ ECO_SCRIPTS = $(COMMON) $(BLOCK)/eco.tcl $(foreach name,floorplan pdn clock rout
 ECO_ENV = FLOW_BUILD=$(1) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(FLOW_HOOKS) \
   FROZEN_DEF=$(2) FROZEN_DEF_SHA=$(FROZEN_DEF_SHA) KIT_UPDATE=$(KIT_UPDATE)
 
-.PHONY: eco eco-record eco-check-gds eco-frozen-bad eco-record-bad
+.PHONY: eco eco-record eco-record-compare eco-record-update records-bad eco-check-gds eco-frozen-bad eco-record-bad
 
 eco: $(ECO)/final.gds $(ECO)/reports/shift_summary.rpt $(ECO)/synth.v $(ECO)/frozen_mapped.def
 	cat $(ECO)/reports/eco_summary.rpt $(ECO)/reports/shift_summary.rpt
@@ -71,11 +71,46 @@ $(ECO)/clock/eco.log: $(ECO)/final.odb scripts/clock_report.tcl
 	mv $@.new $@
 	grep -h '^OWN' $(ECO)/clock/frozen.log $@
 
-# the list of changed instances in runs/, generated from both DEFs and the stage's own list
+# The ECO record is generated into the build. The copies in runs/ name the commit that built them,
+# so they are written only by eco-record-update, after a run that decides them, and every other
+# build compares its record with them.
+ECO_RECORD = $(ECO)/record
+ECO_RECORD_FILES = --changes-built $(ECO_RECORD)/eco_changes.txt --changes-kept runs/eco_changes.txt \
+  --figures-built $(ECO_RECORD)/eco_figures.rst --record-kept runs/eco.rst
+
 eco-record: $(ECO)/final.odb $(ECO)/reports/shift_summary.rpt $(ECO)/clock/eco.log
+	mkdir -p $(ECO_RECORD)
 	python3 scripts/eco_record.py --frozen $(FROZEN)/final.def --eco $(ECO)/final.def \
-	  --changes $(ECO)/eco_changes.tsv --summary $(ECO)/reports/eco_summary.rpt --out runs/eco_changes.txt \
-	  --rst runs/eco.rst
+	  --changes $(ECO)/eco_changes.tsv --summary $(ECO)/reports/eco_summary.rpt --out $(ECO_RECORD)/eco_changes.txt \
+	  --rst $(ECO_RECORD)/eco_figures.rst
+
+eco-record-compare: eco-record
+	python3 scripts/records.py compare $(ECO_RECORD_FILES)
+
+eco-record-update: eco-record
+	python3 scripts/records.py update $(ECO_RECORD_FILES)
+
+# The comparison must take a record that differs only in its building commit, and refuse one
+# with a changed figure.
+RECORDS_CASE = tests/cases/records
+records-bad:
+	@rm -rf build/records_bad && mkdir -p build/records_bad
+	@sed 's/commit a16ef60/commit 0123abcd-dirty/' $(RECORDS_CASE)/eco_changes.txt > build/records_bad/commit_changes.txt
+	@sed -n '/^.. figures generated/,/^.. end of generated/p' $(RECORDS_CASE)/eco.rst | \
+	  sed 's/at commit a16ef60\./at commit 0123abcd-dirty./' > build/records_bad/commit_figures.rst
+	@sed 's/ 1561$$/ 1562/' $(RECORDS_CASE)/eco_changes.txt > build/records_bad/changed_changes.txt
+	@sed -n '/^.. figures generated/,/^.. end of generated/p' $(RECORDS_CASE)/eco.rst | \
+	  sed 's/^     - 1,561$$/     - 1,562/' > build/records_bad/changed_figures.rst
+	python3 scripts/records.py compare --changes-built build/records_bad/commit_changes.txt \
+	  --changes-kept $(RECORDS_CASE)/eco_changes.txt --figures-built build/records_bad/commit_figures.rst \
+	  --record-kept $(RECORDS_CASE)/eco.rst
+	@if python3 scripts/records.py compare --changes-built build/records_bad/changed_changes.txt \
+	  --changes-kept $(RECORDS_CASE)/eco_changes.txt --figures-built build/records_bad/changed_figures.rst \
+	  --record-kept $(RECORDS_CASE)/eco.rst > build/records_bad/changed.log 2>&1; \
+	then echo "a record with a changed figure was taken"; exit 1; \
+	elif grep -q "differs from" build/records_bad/changed.log; then cat build/records_bad/changed.log; \
+	  echo "record with a changed figure refused, as expected"; \
+	else cat build/records_bad/changed.log; exit 1; fi
 
 # the stage must refuse a frozen DEF whose hash is not the signed-off one
 eco-frozen-bad:

@@ -115,7 +115,7 @@ def main():
     parser.add_argument("--changes", required=True, help="the stage's eco_changes.tsv")
     parser.add_argument("--summary", help="the stage's eco_summary.rpt")
     parser.add_argument("--out", required=True, help="list of changed instances")
-    parser.add_argument("--rst", help="run record whose generated figures are rewritten")
+    parser.add_argument("--rst", help="generated section of the run record, written whole")
     arguments = parser.parse_args()
     for path in (arguments.frozen, arguments.eco, arguments.changes):
         if not os.path.exists(path):
@@ -275,15 +275,9 @@ def write_rst(arguments, frozen, eco, counts, moved, banned, hashes, run_commit)
         out += [f"   {line}" for line in worst_path(os.path.join(eco_folder, "reports", report))] + [""]
     out.append(END)
 
-    text = open(arguments.rst).read()
-    if BEGIN not in text or END not in text:
-        print(f"eco record: {arguments.rst} has no generated section")
-        sys.exit(1)
-    head = text[:text.index(BEGIN)]
-    tail = text[text.index(END) + len(END):]
     with open(arguments.rst, "w") as rst:
-        rst.write(head + "\n".join(out) + tail)
-    print(f"rewrote the generated figures of {arguments.rst}")
+        rst.write("\n".join(out) + "\n")
+    print(f"wrote the generated figures to {arguments.rst}")
 
 
 if __name__ == "__main__":
