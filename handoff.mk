@@ -102,3 +102,19 @@ check-views-bad:
 	@grep -q '^FAIL.*res_ready' build/handoff/views_bad.log && grep -q '^FAIL.*dm_valid0.*setup' build/handoff/views_bad.log \
 	  || { echo "bad views refused, but not for the planted faults"; exit 1; }
 	@echo "bad views refused, as expected"
+
+# Slow-corner port figures of each database's timing model against release 1.0's, written into
+# runs/ by this target alone.
+PORT_CHANGE_BASE = a16ef60
+.PHONY: port-change
+
+port-change:
+	mkdir -p build/port_change
+	for name in frozen eco; do \
+	  layout=build/flow; [ $$name = eco ] && layout=build/eco; \
+	  git show $(PORT_CHANGE_BASE):views/$$name/valbonne_rng_slow_1p08V_125C.lib > build/port_change/$${name}_1.0.lib && \
+	  python3 scripts/port_change.py --before build/port_change/$${name}_1.0.lib \
+	    --after views/$$name/valbonne_rng_slow_1p08V_125C.lib --sdc views/$$name/valbonne_rng_func.sdc \
+	    --def $$layout/final.def --out runs/port_change_$$name.txt > /dev/null || exit 1; \
+	done
+	cat runs/port_change_frozen.txt

@@ -163,3 +163,19 @@ them. Tests named ``test_*`` are the reference model's tests in ``model/tests``,
        and ``test_open_loop_discriminator`` (0 to 0.49 chip, both signs, both codes),
        ``test_first_epoch_loads_the_average``, ``test_error_step_needs_no_settling``,
        ``test_low_prompt_still_holds_d_at_zero``, ``+test=pullin`` (tracking from 0.4 chip off)
+   * - DR-13
+     - Release 1.0 leaves ports open to the chip's load. In its netlists 25 output nets carry
+       block logic behind the port buffer (``res_valid`` feeds a nand2b, an a21oi, a repair
+       buffer and a scan input), 75 output nets carry a scan flop's SCD, no ``scan_out`` has a
+       buffer and three share nets with ``s_axi_rdata[5]``, ``s_axi_rvalid`` and
+       ``s_axi_rresp[1]``, 27 outputs are driven by timing-repair buffers, ``dm_sample0[5]``
+       drives a hold delay gate and ``rst_n`` a repair buffer. The timing models then read up to
+       1.44 ns pessimistic.
+     - high
+     - Insert the port buffers right after scan stitching, move everything but the pin to the
+       buffer's core side, give each port that shares a net a net and buffer of its own, and
+       mark port nets and buffers dont_touch for repair, hold fixing and the ECO.
+     - ``scripts/check_ports.py`` in ``make check-floorplan`` on the placed design and in the own
+       checks of both final databases (``port_violations``), refused on
+       ``tests/cases/ports_bad.def`` by ``make check-ports-bad`` and the own checks' bad mode;
+       ``make check-views`` at the plain tolerances

@@ -360,13 +360,18 @@ Placement
 ---------
 
 Global placement is timing-driven at a target density of 0.62 and is followed by stitching,
-``repair_design`` with 10% slew and capacitance margins, and detailed placement. Timing is then
+port buffering, ``repair_design`` with 10% slew and capacitance margins, and detailed placement. Timing is then
 read at the slow corner (1.08 V, 125 C) with the derates and uncertainty of
 ``constraints/func.sdc`` and placement parasitics.
 
-Before repair, every port that switches gets an ``sg13g2_buf_4`` of its own, unless synthesis
-already gave it one. The clock port is left out, because the trunk of the tree starts with a buffer
-at the pin.
+Right after stitching, every signal port gets an ``sg13g2_buf_4`` of its own, named
+``port_buffer_`` and the port's name, and placed at its pin. Everything else on the port's net
+moves to the buffer's core side: block logic, scan inputs stitched onto it, and any other port
+that shared the net, which then gets a net and buffer of its own. Port nets and port buffers are
+marked dont_touch, so repair, hold fixing and the ECO can neither buffer a port's net nor put a
+load on it. Inputs that nothing reads get no buffer. The clock port is left out, because the trunk
+of the tree starts with a buffer at the pin. ``ports.rpt`` counts the buffers and lists the
+unread inputs.
 
 Constant SRAM pins are driven by ties that each keep at most 8 neighbouring pins. These ties
 are made at the floorplan next to their pins and marked so that repair leaves them, because

@@ -66,20 +66,29 @@ The timing models hold the block's setup, hold and clock-to-output arcs at each 
 ``clk`` also for the AXI ports, because ``axi_clk`` is made inside the block. Their figures
 include the block's 5% on-chip variation derates, so the chip's own cell derates apply to the
 arcs' delays but no further check derate, and they hold no clock uncertainty, which the chip's
-constraints add. The writer of the models times each late path with the block's other outputs at
-the largest load of their tables and each early path with them unloaded. Ports whose paths cross
-a net that also drives an output therefore read pessimistic against the block's own sign-off at
-10 fF: up to 1.44 ns of clock-to-output at ``s_axi_rdata[31]`` and 0.12 ns of setup at
-``s_axi_awvalid`` at the slow corner. None reads optimistic. ``make check-views`` compares every
-port's setup, hold and clock-to-output with the timer on the full database at each corner,
-within 2 ps for setup and hold and 5 ps for clock-to-output, or within the bracket that those two
-loads give. ``scan_out[7]`` and ``s_axi_rresp[0]`` are driven by one net, which a LEF cannot state.
+constraints add. Every port is isolated by a buffer of its own (see Pins), so the chip's load on
+an output changes that buffer's delay and nothing inside the block, and the models agree with the
+block's own timing over the loads of their tables. ``make check-views`` compares every port's
+setup, hold and clock-to-output with the timer on the full database at each corner, within 2 ps
+for setup and hold and 5 ps for clock-to-output, on either side. The setup of ``s_axi_arvalid``
+and ``s_axi_awvalid`` reads up to 4.1 ps later in the models than in the timer, which is
+pessimistic, and those two figures alone are allowed 5 ps. The cause of that difference is not
+established.
 
 Pins
 ----
 
 Signal pins are 2 um apart on Metal3 on the west and east edges and on Metal2 on the south
 edge. The north edge has none. The ports and their timing are specified in :doc:`interface`.
+
+Every signal port but the clock has a ``sg13g2_buf_4`` of its own beside its pin, named
+``port_buffer_`` and the port's name with brackets turned into underscores
+(``port_buffer_res_data_36``). An output's net holds only that buffer's output and the pin, and an
+input's net only the pin and the buffer's input, with at most an antenna diode besides. No block
+logic, scan input, repair or hold cell sits on a port's net. ``clk`` drives the root buffer of the
+clock trunk alone. The ten AXI address and protection inputs that the block does not read
+(``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``, ``s_axi_arprot``, ``s_axi_awprot``) have no buffer
+and no load.
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +181,9 @@ the AXI clock divider open and makes every register run on ``clk``. The chip mus
 
 Eight scan chains of 790 or 791 flops run from ``scan_in[i]`` to ``scan_out[i]``, with
 ``scan_en`` high to shift at 25 MHz. A chain that passes between ``clk`` and ``axi_clk`` registers
-has a lockup latch there (four in all). In functional mode ``scan_out`` shows the last flop of
-each chain and must be ignored.
+has a lockup latch there (four in all). Each ``scan_out[i]`` has its own port buffer, fed from the
+last flop of its chain on the register side, through hold buffers where shift timing needs them.
+In functional mode ``scan_out`` shows the last flop of each chain and must be ignored.
 
 Power
 -----
