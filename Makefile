@@ -26,7 +26,7 @@ route: $(FLOW)/final.odb
 
 gds: $(FLOW)/final.gds
 
-final: gds check-gds $(FLOW)/reports/shift_summary.rpt $(FLOW)/reports/census.rpt doc/images/routed.png
+final: gds check-gds $(FLOW)/reports/shift_summary.rpt $(FLOW)/reports/census.rpt $(FLOW)/routed.png
 
 # cells by the step that placed them, and the instances that the later kit release bans
 $(FLOW)/reports/census.rpt: $(FLOW)/final.odb scripts/cell_census.py
@@ -145,10 +145,16 @@ pictures: $(FLOW)/5_place.odb
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) scripts/pictures.tcl \
 	  > $(FLOW)/pictures.log 2>&1 || { tail -n 20 $(FLOW)/pictures.log; exit 1; }
 
-doc/images/routed.png: $(FLOW)/final.odb scripts/routed_picture.tcl
-	mkdir -p doc/images
+# The build draws the routed layout into its own folder, and routed-picture alone copies it into
+# the documents.
+$(FLOW)/routed.png: $(FLOW)/final.odb scripts/routed_picture.tcl
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) scripts/routed_picture.tcl \
 	  > $(FLOW)/routed_picture.log 2>&1 || { tail -n 20 $(FLOW)/routed_picture.log; exit 1; }
+
+.PHONY: routed-picture
+routed-picture: $(FLOW)/routed.png
+	mkdir -p doc/images
+	cp $< doc/images/routed.png
 
 clean-flow:
 	rm -f $(FLOW)/*.odb $(FLOW)/*.key $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.gds $(FLOW)/*.spef

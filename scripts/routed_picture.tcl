@@ -13,4 +13,4 @@ save_image -width 600 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
-  doc/images/routed.png
+  $::flow(build)/routed.png
