@@ -66,9 +66,22 @@ own-checks-eco-bad: $(FLOW)/final.odb
 # Both databases from the RTL to GDS, each followed by the sign-off command and the own checks.
 # The ECO starts only from a frozen layout whose DEF is the signed-off one.
 SIGNOFF_ECO_CONFIG = signoff/valbonne_rng_eco.toml
-.PHONY: signoff signoff-frozen signoff-eco own-checks-eco own-checks-eco-bad
+.PHONY: signoff signoff-start signoff-checkout signoff-frozen signoff-eco own-checks-eco own-checks-eco-bad
 
-signoff: signoff-frozen signoff-eco
+# The run must leave the checkout as it found it: the state of the tracked and untracked files
+# is taken before and compared after.
+CHECKOUT_STATE = { git status --porcelain; git diff; } | sha256sum
+
+signoff: signoff-start signoff-frozen signoff-eco signoff-checkout
+
+signoff-start:
+	mkdir -p build/signoff
+	$(CHECKOUT_STATE) > build/signoff/checkout_before.txt
+
+signoff-checkout:
+	@test "$$($(CHECKOUT_STATE))" = "$$(cat build/signoff/checkout_before.txt)" || \
+	  { echo "make signoff changed the checkout:"; git status --short; exit 1; }
+	@echo "make signoff left the checkout as it found it"
 
 signoff-frozen: final
 	$(MAKE) handoff check-views HANDOFF_NAME=frozen

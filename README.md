@@ -99,11 +99,11 @@ RTL, and the early sign-off of the placed design.
 | `make place`, `make clock`, `make route` | the layout stages, each with its summary |
 | `make final` | frozen database: DEF, netlist, GDS and cell census in `build/flow/` |
 | `make kit-update` | the later kit release, derived from the installed kit into `build/kit_update/` |
-| `make eco` | ECO database in `build/eco/`; `make eco-record` writes `runs/eco_changes.txt` |
+| `make eco` | ECO database in `build/eco/`; `make eco-record` writes its record into `build/eco/record/`, and `make eco-record-update` copies it into `runs/` |
 | `make handoff [HANDOFF_NAME=eco]` | hand-off views in `build/handoff/frozen/` or `build/handoff/eco/`; `make views` copies the committed ones to `views/`, `make check-views` checks them |
 | `make own-checks`, `make own-checks-eco` | the project's own checks of each database |
 | `make drc-full` | the kit's whole DRC deck without density rules, on the frozen GDS |
-| `make signoff` | both databases and their views from the RTL, each with the sign-off command and the own checks |
+| `make signoff` | both databases and their views from the RTL, each with the sign-off command and the own checks; it compares the ECO record with the committed one and fails if it changed any file of the checkout |
 
 `build/` may be a link to a folder outside the checkout. Every stage saves its database and
 reruns only when the content of its inputs changes.
