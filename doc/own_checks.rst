@@ -291,42 +291,65 @@ design of that release had no port buffers yet, and its clock port was not judge
 Results
 -------
 
-The figures below were measured on ``final.v`` and ``final.def`` of the layout flow, with the
-wires extracted by the flow's rules, and on the bad cases of ``tests/cases``.
+The figures below were measured on ``final.v`` and ``final.def`` of both databases of release
+1.1 (``make own-checks own-checks-bad`` and ``make own-checks-eco own-checks-eco-bad`` after the
+recorded sign-off runs of ``runs/ports.rst``), with the sign-off command's slow-corner parasitics,
+and on the bad cases of ``tests/cases``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Final layout
+     - Frozen database
+     - ECO database
      - Bad case
    * - ``scan_failing_chains``
-     - 0 (five chains of 790 flops, three of 791, two lockup latches)
+     - 0 (five chains of 791 flops, three of 790, four lockup latches)
+     - 0
      - 1
    * - ``xcheck_unknown_outputs``
      - 0
+     - 0
      - 34
    * - ``clock_insertion_ns``
-     - 2.086
-     - 3.112
+     - 2.125
+     - 2.173
+     - 3.076
    * - ``clock_skew_ns``
-     - 0.464
-     - 1.490
+     - 0.444
+     - 0.465
+     - 1.396
    * - ``hold_area_pct``
-     - 3.61 (2,759 hold buffers)
+     - 1.44
+     - 3.02
      - 9.64
    * - ``utilization_start_pct``
-     - 52.12
+     - 51.91
+     - 51.91
      - 58.51
    * - ``utilization_end_pct``
-     - 57.35
+     - 56.77
+     - 57.51
      -
    * - ``port_violations``
-     - 398 (release 1.0, see Port isolation)
+     - 0 (398 on release 1.0, see `Port isolation`_)
+     - 0
      - 6
+   * - ``banned_instances``
+     - not judged
+     - 0
+     - 1
+   * - ``grid_changes``
+     - not judged
+     - 0
+     - 2
+   * - ``placement_moved``
+     - not judged
+     - 0
+     - 1
 
-On the final layout the SRAM clock pins arrive 0.305 ns ahead of the register mean of 1.980 ns,
-and the earliest sink is the spectrum bank ``u_search.u_spec_a1``.
+In the frozen database the SRAM clock pins arrive 0.227 ns ahead of the register mean of
+2.021 ns, and the earliest sink is the spectrum bank ``u_search.u_spec_a0``.
 
 Not checked
 -----------

@@ -1102,8 +1102,8 @@ depend on it.
 The first synthesis at ``FFT_WIDTH`` 18 gave 29,283 cells, 3,300 more than planned, mostly in the
 butterfly and the trackers. A width of 16 or 17 loses a search of the testbench, so 18 stays, and
 the plan is corrected to about 29,300 synthesized and 37,000 placed cells. The frozen database
-holds the cells below, counted by ``scripts/cell_census.py`` from the names that each step of
-the flow gives its cells (fill cells and the nine SRAMs are not counted).
+of release 1.1 holds the cells below, counted by ``scripts/cell_census.py`` from the names that
+each step of the flow gives its cells (fill cells and the nine SRAMs are not counted).
 
 .. list-table::
    :header-rows: 1
@@ -1112,44 +1112,44 @@ the flow gives its cells (fill cells and the nine SRAMs are not counted).
      - Cells
      - Area (um2)
    * - logic from synthesis
-     - 20,359
-     - 198,492
+     - 20,564
+     - 200,448
    * - flops
      - 6,327
-     - 401,904
+     - 401,891
    * - clock gates
      - 516
      - 15,916
    * - clock tree (trunk, SRAM branches and leaves)
-     - 1,159
-     - 35,239
+     - 1,163
+     - 35,504
    * - scan-enable tree
-     - 715
-     - 5,262
+     - 824
+     - 6,049
    * - scan lockup latches
      - 4
      - 116
    * - hold repair
-     - 860
-     - 10,382
+     - 814
+     - 9,997
    * - timing repair
-     - 4,832
-     - 32,581
+     - 4,908
+     - 32,364
    * - electrical repair
-     - 336
-     - 2,644
+     - 349
+     - 2,769
    * - port buffers
-     - 255
-     - 3,701
+     - 284
+     - 4,122
    * - ties
      - 266
      - 1,931
    * - antenna diodes
-     - 1
-     - 5
+     - 0
+     - 0
    * - placed
-     - 35,630
-     - 708,173
+     - 36,019
+     - 711,107
 
 Flops count their scan twins (``sg13g2_sdfrbpq_1``), which are 30% larger than the plain flops
 of the synthesized netlist.

@@ -169,3 +169,19 @@ with ideal clocks.
      - not routed here
      - 4,608, all inside the 1P SRAM layouts; extra rules unfinished after 3 h 45 min
      - release frozen GDS
+   * - ``ports.rst``, frozen (commit 09c8595)
+     - every port isolated, whole sign-off run, ``SIGNOFF PASS``
+     - 1.031
+     - 0
+     - 0.094
+     - 0
+     - 0
+     - 36,019, 711,107; 8,220 banned; 0 port violations (own)
+   * - ``ports.rst``, ECO (commit 09c8595)
+     - kit-update ECO on it, whole sign-off run, ``SIGNOFF PASS``
+     - 0.681
+     - 0
+     - 0.103
+     - 0
+     - 0
+     - 37,592, 736,737; 0 banned; 0 port violations (own)
