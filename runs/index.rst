@@ -185,3 +185,11 @@ with ideal clocks.
      - 0
      - 0
      - 37,592, 736,737; 0 banned; 0 port violations (own)
+   * - ``release.rst``, release 1.1 (commit 8f896e2)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, both ``SIGNOFF PASS``
+     - 1.031 frozen, 0.681 ECO
+     - 0
+     - 0.094 frozen, 0.103 ECO
+     - 0
+     - 0
+     - 36,019 and 37,592; same DEFs as recorded; checkout unchanged

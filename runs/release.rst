@@ -1,5 +1,108 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 8f896e2. It isolates every port of both databases by a buffer of its own
+(``runs/ports.rst``), writes the ECO record into the build, and makes ``make signoff`` fail if
+it changes the checkout. A clean clone of it, with an empty home folder, ran::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+which synthesized the RTL, built both databases, their views and view checks, ran the sign-off
+command with the release bars on each and the own checks, and compared the ECO record with the
+committed one. It took 57 minutes on 15 cores, beside a DRC run, and ended with exit code 0:
+
+::
+
+   records: runs/eco_changes.txt and the figures of runs/eco.rst match this build (the building commit aside)
+   check-views: PASS   (both databases)
+   SIGNOFF PASS valbonne_rng: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS valbonne_rng_eco: 31 passed; not applicable: lock, levels, faults
+   make signoff left the checkout as it found it
+
+``git status`` in the clone was empty afterwards. The lock check has nothing to compare in a clone
+outside the project's work area and was run in the recorded runs of ``runs/ports.rst``. Both
+runs compared their figures with ``runs/signoff.csv`` (record check passed) and the committed
+views with the rebuilt ones (rebuilt check passed). Every own check passed and every bad case was
+refused. The DEFs, SPEFs and netlists of both databases are byte for byte those of the recorded
+runs, so every figure below equals the README's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO
+   * - Setup WNS, slow (ns)
+     - 1.0306
+     - 0.6810
+   * - Hold WNS, fast, func / shift (ns)
+     - 0.1080 / 0.0943
+     - 0.1025 / 0.1025
+   * - Shift setup WNS, slow (ns)
+     - 18.6164
+     - 18.5094
+   * - Static IR drop
+     - 0.120%
+     - 0.123%
+   * - Power (mW)
+     - 49.026
+     - 49.760
+   * - Placed cells
+     - 36,019
+     - 37,592
+   * - Die area (um2)
+     - 3,542,589
+     - 3,542,589
+   * - Clock insertion, skew (own, ns)
+     - 2.125, 0.444
+     - 2.173, 0.465
+   * - Hold cells (own)
+     - 1.44%
+     - 3.02%
+   * - Port violations (own)
+     - 0
+     - 0
+   * - Banned instances (own)
+     - 8,220 (not judged)
+     - 0
+   * - DRC markers, router violations
+     - 0, 0
+     - 0, 0
+
+SHA-256 from ``build/handoff/frozen/sha256.txt`` and ``build/handoff/eco/sha256.txt`` of the
+release run. The GDS streams carry the time they were written, so their hashes differ from build
+to build although their shapes do not; ``make check-gds`` compares the shapes with the DEF.
+
+::
+
+   frozen
+   535fdd4e36d4e1519792f334c009cc4344fa0710f4e7c90752d468ba0c8dc842  valbonne_rng.def
+   7e3a0f58ea4273e9e4cbc96c74be0f4b696c0447d6153550022006703c76cb32  valbonne_rng_slow_1p08V_125C.spef
+   d29f7116b0a6bb3beed0e6802f5f24d479d0a8e75294a7fb3e687d768e8689c5  valbonne_rng_typ_1p20V_25C.spef
+   b0964e10e20ca50e43aba74aeb9244ac06e258b9a946210d8082df41f2feeb24  valbonne_rng_fast_1p32V_m40C.spef
+   be2618060b3a00ea3637bfe802889dff2f08fa1fb230c1565a1e71e71c27267b  valbonne_rng.v
+   e59068ae28a936e9f0be7c0c4af78ca508be10ded4fb50bbee8ead8e4dafeb23  valbonne_rng_physical.v
+   cd67a06bc867296d088871917a25be4e6a2fc6a144ca85147862f81d9b98b766  valbonne_rng.gds
+
+   eco
+   8115b3024e5b18afedf9e9b125d0b3b64be81123d2522d6d77e9f266c7958965  valbonne_rng.def
+   e840906adf5d71371c771dc268f381ba166b58450d171312ab3b1dc6fc507f6f  valbonne_rng_slow_1p08V_125C.spef
+   9611339e0b7a8a4a29143f0f0f863bcebfb53d83d9d7f4e57a8f80e6a38a9933  valbonne_rng_typ_1p20V_25C.spef
+   615f1502fe35cbca41fc2d4fbabb678b13eb1c44f9e470bbd2a0f7a28a1ce75e  valbonne_rng_fast_1p32V_m40C.spef
+   76f4cdadc9ff690ed899f049c4d36fff6b950dfedf9d97c1806d5ba5783b1275  valbonne_rng.v
+   8335bc792b3ba6bb2602ed1bc9f805201cc72c69c3524392b72592c24d01ae9c  valbonne_rng_physical.v
+   d7141341dd148e68ec3c70cec04e1ee80e7669247c195c5f8ac11110e3fc93dd  valbonne_rng.gds
+
+The sign-off command's RTL check proves the final netlists equal to the RTL at 21,589 of 21,590
+compare points in both runs, and the one left (``u_ch0.u_nco.fraction[31]``) rests on 20,000
+random cycles, as its note says. Its equivalence check with the synthesized netlist is a full
+proof. The kit's extra DRC rules are not part of either run (``runs/drc_full.rst``).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit a16ef60. A clean clone of it, with an empty home folder, ran::
 
@@ -25,8 +128,8 @@ The rebuilt frozen and ECO DEFs, SPEFs and netlists are byte for byte those of t
 runs. The only change that the run made to committed files is the commit named in the generated
 part of ``runs/eco.rst`` and the first line of ``runs/eco_changes.txt``, which are taken from it.
 
-Figures
--------
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -97,8 +200,8 @@ Figures
      - 0, 0
      - 0, 0
 
-SHA-256
--------
+SHA-256 of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 From ``build/handoff/frozen/sha256.txt`` and ``build/handoff/eco/sha256.txt`` of the release run.
 
@@ -126,8 +229,8 @@ The GDS stream carries the time it was written, so its hash differs from build t
 its shapes do not; ``make check-gds`` compares its shapes with the DEF. The DEF, SPEF and netlist
 hashes are the same in every build.
 
-Notes
------
+Notes on release 1.0
+~~~~~~~~~~~~~~~~~~~~
 
 - The sign-off command's RTL check proves the final netlists equal to the RTL at 21,588 of
   21,590 compare points, and the two left (``u_ch0.u_nco.fraction[24]``,

@@ -17,7 +17,9 @@ Release 1.1 is commit `8f896e2`. It isolates every port of both databases by a b
 which release 1.0 (commit `a16ef60`, still rebuilt by `make signoff` at that commit) did not, and
 makes `make signoff` leave the checkout unchanged. The figures below come from the whole sign-off
 runs with `--record` of the rebuilt databases (`runs/ports.rst`, `runs/signoff.csv`), both ending
-`SIGNOFF PASS`. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV for setup, at the slow
+`SIGNOFF PASS`. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 8f896e2 rebuilt
+the same DEFs, SPEFs and netlists, passed both sign-off runs again with the release bars and
+every own check, and left `git status` empty (`runs/release.rst`). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV for setup, at the slow
 and fast corners for hold, on extracted parasitics; the ECO's with Metal2 to Metal5 capacitance
 raised by 10%. Figures marked "own" come from the project's own checks on the same layouts
 (`doc/own_checks.rst`).
