@@ -112,6 +112,53 @@ drc-sram:
 	  cat build/drc_sram/$$name.txt; grep -q '^DRC markers' build/drc_sram/$$name.txt || exit 1; \
 	done
 
+# The extra rules alone, in windows of about 400 um cut from the GDS with a border wider than the
+# longest rule distance on the block's layers (50 um against 20 um). Each window runs the kit's
+# deck in tiling mode as one tile, because a tile seam gives false markers, and a marker counts
+# only in the window whose core holds its centre. Windows run largest first, seven at a time on
+# one thread each, and the running ones may hold 20 million flat shapes together, which keeps a
+# run under about 15 GB, so that the frozen and the ECO GDS can run side by side. A run still
+# going after three hours is stopped and fails.
+DRC_EXTRA_DIR ?= $(FLOW)/drc_extra
+DRC_EXTRA_SRAM_DIR ?= build/drc_extra_sram
+DRC_EXTRA_BAD_DIR ?= build/drc_extra_bad
+DRC_EXTRA_JOBS ?= 7
+DRC_EXTRA = python3 scripts/drc_windows.py --window 400 --border 50 --jobs $(DRC_EXTRA_JOBS) --threads 1 --tile 700 \
+  --max-shapes 20 --timeout 10800
+.PHONY: drc-extra drc-extra-sram drc-extra-bad
+drc-extra: $(DRC_GDS)
+	rm -rf $(DRC_EXTRA_DIR)
+	mkdir -p $(DRC_EXTRA_DIR)
+	$(DRC_EXTRA) --gds $(DRC_GDS) --top valbonne_rng --run-dir $(DRC_EXTRA_DIR) > $(DRC_EXTRA_DIR).log 2>&1 || \
+	  { tail -n 20 $(DRC_EXTRA_DIR).log; exit 1; }
+	python3 scripts/drc_summary.py $(DRC_EXTRA_DIR)/extra.lyrdb --def $(DRC_DEF) --locations > $(DRC_EXTRA_DIR).txt 2>&1 || \
+	  { cat $(DRC_EXTRA_DIR).txt; exit 1; }
+	cat $(DRC_EXTRA_DIR).txt
+
+drc-extra-sram:
+	mkdir -p $(DRC_EXTRA_SRAM_DIR)
+	for name in $(SRAM_NAMES); do \
+	  rm -rf $(DRC_EXTRA_SRAM_DIR)/$$name; \
+	  $(DRC_EXTRA) --gds $(KIT_REF)/sg13g2_sram/gds/$$name.gds --top $$name --run-dir $(DRC_EXTRA_SRAM_DIR)/$$name \
+	    > $(DRC_EXTRA_SRAM_DIR)/$$name.log 2>&1 || { tail -n 20 $(DRC_EXTRA_SRAM_DIR)/$$name.log; exit 1; }; \
+	  echo "$$name"; python3 scripts/drc_summary.py $(DRC_EXTRA_SRAM_DIR)/$$name/extra.lyrdb --top $$name \
+	    > $(DRC_EXTRA_SRAM_DIR)/$$name.txt 2>&1; \
+	  cat $(DRC_EXTRA_SRAM_DIR)/$$name.txt; grep -q '^DRC markers' $(DRC_EXTRA_SRAM_DIR)/$$name.txt || exit 1; \
+	done
+
+# the run must flag each defect of the generated layout
+drc-extra-bad:
+	rm -rf $(DRC_EXTRA_BAD_DIR)
+	mkdir -p $(DRC_EXTRA_BAD_DIR)
+	python3 tests/cases/drc_extra_bad.py --out $(DRC_EXTRA_BAD_DIR)/drc_extra_bad.gds
+	$(DRC_EXTRA) --window 10 --gds $(DRC_EXTRA_BAD_DIR)/drc_extra_bad.gds --top drc_extra_bad \
+	  --run-dir $(DRC_EXTRA_BAD_DIR)/run > $(DRC_EXTRA_BAD_DIR)/run.log 2>&1 || { tail -n 20 $(DRC_EXTRA_BAD_DIR)/run.log; exit 1; }
+	-python3 scripts/drc_summary.py $(DRC_EXTRA_BAD_DIR)/run/extra.lyrdb --top drc_extra_bad > $(DRC_EXTRA_BAD_DIR)/run.txt 2>&1
+	cat $(DRC_EXTRA_BAD_DIR)/run.txt
+	for rule in M2.c1 M2.d V1.b1; do \
+	  grep -q "^$$rule " $(DRC_EXTRA_BAD_DIR)/run.txt || { echo "$$rule not flagged"; exit 1; }; \
+	done
+
 # floorplan and scan targets
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(BLOCK)/settings
 PLACED = $(if $(wildcard $(FLOW)/place.def),$(FLOW)/place.def --legal,$(FLOW)/ci_place.def)

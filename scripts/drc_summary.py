@@ -38,13 +38,18 @@ def main():
     parser.add_argument("run_dir")
     parser.add_argument("--def", dest="layout", help="DEF of the layout, to tell markers inside SRAMs")
     parser.add_argument("--top", default="valbonne_rng")
+    parser.add_argument("--locations", action="store_true", help="list each marker in the block's own layout")
     arguments = parser.parse_args()
-    reports = sorted(glob.glob(os.path.join(arguments.run_dir, "**", "*.lyrdb"), recursive=True))
+    if os.path.isfile(arguments.run_dir):
+        reports = [arguments.run_dir]
+    else:
+        reports = sorted(glob.glob(os.path.join(arguments.run_dir, "**", "*.lyrdb"), recursive=True))
     if not reports:
         sys.exit(f"no DRC report in {arguments.run_dir}")
     boxes = macro_boxes(arguments.layout) if arguments.layout else []
     counts = collections.Counter()
     where = collections.Counter()
+    own = []
     for report in reports:
         root = ElementTree.parse(report).getroot()
         for item in root.iter("item"):
@@ -60,10 +65,15 @@ def main():
             inside = [master for master, x, y, width, height in boxes
                       if centre and x <= centre[0] <= x + width and y <= centre[1] <= y + height]
             where[(rule, f"inside an instance of {inside[0]}" if inside else "in the block's own layout")] += 1
+            if not inside:
+                own.append((rule, centre))
     for rule, count in sorted(counts.items()):
         print(f"{rule:30s} {count}")
     for (rule, place_text), count in sorted(where.items()):
         print(f"  {rule:28s} {count:6d} {place_text}")
+    if arguments.locations:
+        for rule, centre in sorted(own, key=lambda marker: (marker[0], marker[1] or (0, 0))):
+            print(f"  {rule:28s} at ({centre[0]:.3f}, {centre[1]:.3f})" if centre else f"  {rule:28s} without a place")
     print(f"DRC markers {sum(counts.values())} in {len(reports)} reports")
     sys.exit(1 if counts else 0)
 
