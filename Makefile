@@ -116,18 +116,18 @@ drc-sram:
 # longest rule distance on the block's layers (50 um against 20 um). Each window runs the kit's
 # deck in tiling mode as one tile, because a tile seam gives false markers, and a marker counts
 # only in the window whose core holds its centre. Windows run largest first, seven at a time on
-# one thread each, and the running ones may hold 20 million flat shapes together, which keeps a
-# run under about 15 GB, so that the frozen and the ECO GDS can run side by side. A run still
-# going after three hours is stopped and fails.
+# one thread each, and the running ones may hold 35 million flat shapes together, which keeps a
+# run under about 19 GB, so that the frozen and the ECO GDS can run side by side. A run still
+# going after three hours is stopped and fails. A window that an earlier run of the same GDS and
+# settings finished is taken from it, so a stopped run goes on where it was.
 DRC_EXTRA_DIR ?= $(FLOW)/drc_extra
 DRC_EXTRA_SRAM_DIR ?= build/drc_extra_sram
 DRC_EXTRA_BAD_DIR ?= build/drc_extra_bad
 DRC_EXTRA_JOBS ?= 7
 DRC_EXTRA = python3 scripts/drc_windows.py --window 400 --border 50 --jobs $(DRC_EXTRA_JOBS) --threads 1 --tile 700 \
-  --max-shapes 20 --timeout 10800
+  --max-shapes 35 --timeout 10800
 .PHONY: drc-extra drc-extra-sram drc-extra-bad
 drc-extra: $(DRC_GDS)
-	rm -rf $(DRC_EXTRA_DIR)
 	mkdir -p $(DRC_EXTRA_DIR)
 	$(DRC_EXTRA) --gds $(DRC_GDS) --top valbonne_rng --run-dir $(DRC_EXTRA_DIR) > $(DRC_EXTRA_DIR).log 2>&1 || \
 	  { tail -n 20 $(DRC_EXTRA_DIR).log; exit 1; }
