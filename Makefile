@@ -113,7 +113,7 @@ drc-sram:
 	done
 
 # The extra rules alone, in windows of about 400 um cut from the GDS with a border wider than the
-# longest rule distance on the block's layers (50 um against 20 um). Each window runs the kit's
+# longest rule distance on the block's layers (50 um against 30 um). Each window runs the kit's
 # deck in tiling mode as one tile, because a tile seam gives false markers, and a marker counts
 # only in the window whose core holds its centre. Windows run largest first, seven at a time on
 # one thread each, and the running ones may hold 35 million flat shapes together, which keeps a
@@ -131,6 +131,8 @@ drc-extra: $(DRC_GDS)
 	mkdir -p $(DRC_EXTRA_DIR)
 	$(DRC_EXTRA) --gds $(DRC_GDS) --top valbonne_rng --run-dir $(DRC_EXTRA_DIR) > $(DRC_EXTRA_DIR).log 2>&1 || \
 	  { tail -n 20 $(DRC_EXTRA_DIR).log; exit 1; }
+	python3 scripts/drc_cut_markers.py $(DRC_EXTRA_DIR) > $(DRC_EXTRA_DIR)_cut.txt
+	tail -n 1 $(DRC_EXTRA_DIR)_cut.txt
 	python3 scripts/drc_summary.py $(DRC_EXTRA_DIR)/extra.lyrdb --def $(DRC_DEF) --locations > $(DRC_EXTRA_DIR).txt 2>&1 || \
 	  { cat $(DRC_EXTRA_DIR).txt; exit 1; }
 	cat $(DRC_EXTRA_DIR).txt
