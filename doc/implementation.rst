@@ -522,6 +522,18 @@ kit's KLayout DRC deck on the GDS as an early warning, without its extra rules a
 rules, because the block has no metal fill. It still reports off-grid Metal1 pin shapes that lie
 inside the kit's 1P SRAM layouts. Sign-off runs its own deck.
 
+The kit's extra rules (``sg13g2_maximal``) did not finish in deep mode on the whole block, and the
+kit's ``run_drc.py`` offers only deep and flat modes. ``make drc-extra`` therefore cuts the GDS
+into windows of about 400 um, each with a 50 um border, wider than the longest distance of any
+rule on the block's layers (the 30 um width above which a metal needs slits, and the 20 um of the
+latch-up rules; the larger figures of the deck belong to pad, MIM and LBE layers, which the block
+does not draw), so that the cut edges of a window give markers only in its border. ``scripts/drc_extra.drc`` runs the kit's deck
+unchanged on each window, but sets KLayout's tiling mode where the deck asks for deep or flat
+mode, with one tile that holds the whole window, because tile seams give false markers.
+``scripts/drc_windows.py`` runs the windows in parallel, fails a window whose log does not show
+every rule of the deck run in tiling mode, and keeps each marker only in the window whose core
+holds its centre. ``runs/drc_full.rst`` records the runs.
+
 Checks
 ------
 
@@ -632,3 +644,10 @@ turned, without halo or overlapping another) and on an unconnected supply pin or
      - the hand-off views of one database (``HANDOFF_NAME`` frozen or eco)
    * - ``make drc-full``
      - the kit's whole DRC deck without density rules, on the frozen GDS
+   * - ``make drc-extra``
+     - the kit's extra rules (``sg13g2_maximal``) in tiling mode, window by window, on the frozen
+       GDS (``DRC_GDS``, ``DRC_DEF`` and ``DRC_EXTRA_DIR`` name another, such as the ECO's)
+   * - ``make drc-extra-sram``
+     - the same on each bare SRAM layout of the kit
+   * - ``make drc-extra-bad``
+     - shows the extra-rules run flagging a generated layout with three defects

@@ -1,15 +1,16 @@
-Kit DRC deck on the frozen GDS
-==============================
+Kit DRC deck beyond sign-off
+============================
 
 Sign-off runs the kit's KLayout deck without its extra rules, as it does for a design of over
 10,000 cells, and the density rules are the filled chip's. ``make drc-full`` runs the kit's deck
 (``run_drc.py``) on the frozen GDS with the extra rules and without the density rules, and
 ``scripts/drc_summary.py`` then counts the markers by rule and tells those inside the SRAM
 layouts from those in the block's own layout. ``make drc-sram`` runs the same deck on each SRAM's
-bare layout from the kit.
+bare layout from the kit. ``make drc-extra`` runs the extra rules alone in tiling mode, on the
+frozen GDS or on the ECO's, and ``make drc-extra-sram`` on the bare SRAM layouts.
 
-Runs
-----
+Ordinary rules, release 1.0
+---------------------------
 
 The deck was run on two frozen GDS files, two tables at a time (``--mp=2``, ``--mp=4`` for the
 first), beside other runs:
@@ -47,14 +48,103 @@ each master and none for the two-port 512x32 fold banks:
 The block's own layout, its cells, wires, vias and pins, has no marker. The SRAM layouts are the
 kit's and are not changed here, so these markers stay, and the report lists them for the chip.
 
-Extra rules
------------
+Extra rules, release 1.0: deep mode
+-----------------------------------
 
 The extra rules run as one more part of the deck (``sg13g2_maximal``), in deep mode on one
 KLayout process. On the earlier GDS it was stopped after 88 minutes without a result. On the
-release GDS it started at 23:03 and had not finished at 02:48, after 3 h 45 min and 234 minutes of
-processor time, with no output in its log. Its result is therefore not known, and the extra rules
-stay open for the frozen and the ECO GDS.
+release 1.0 GDS it started at 23:03 and had not finished at 02:48, after 3 h 45 min and 234
+minutes of processor time, with no output in its log. The ECO GDS of release 1.0 was not run.
 
-The ECO GDS was not run through the deck. Its cells and SRAMs are the same kit cells, and its
-changes are sizes, buffers and rerouted wires, which sign-off's own DRC run passed.
+Extra rules, release 1.1: tiling mode
+-------------------------------------
+
+The kit's ``run_drc.py`` offers only deep and flat modes. ``make drc-extra`` runs the kit's
+``sg13g2_maximal`` deck unchanged in KLayout's tiling mode instead, window by window
+(``doc/implementation.rst``, GDS and DRC): windows of 395.44 x 373.28 um (6 x 4 over the block)
+with a 50 um border, each window one tile of 700 um, seven windows at a time on one thread each
+(six for the ECO GDS, which ran beside it), at most 35 million flat shapes in the running windows
+of one run, and a bound of three hours a run. The bound is the ``--timeout`` of
+``scripts/drc_windows.py``: at it, every window still running is stopped and the run fails.
+
+Both GDS files are those of release 1.1, rebuilt from commit a1189d9 with the same DEFs as the
+release run (frozen DEF sha256 535fdd4e36d4e151, ECO DEF 8115b3024e5b18af). Both runs started at
+13:00 with at most 20 million shapes, which let only two or three windows run at a time, and were
+stopped at 13:18 after one window each had finished. The runs with the settings above then took
+that window from the first run and ran the other 23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Wall time
+     - Processor time
+     - Largest window (r2c4, over SRAMs)
+     - Peak of a run
+     - Rules run
+     - Markers
+   * - frozen
+     - 2 h 27 min (13:18 to 15:45), 2 h 44 min from the first start
+     - 13.4 h (48,327 s, the first window included)
+     - 10.1 M shapes, 3,139 s, 4.1 GB
+     - 14.7 GB
+     - all 272, in tiling mode, in every window
+     - 0
+   * - ECO
+     - 2 h 30 min (13:18 to 15:48), 2 h 46 min from the first start
+     - 13.3 h (48,022 s)
+     - 10.1 M shapes, 3,147 s, 3.9 GB
+     - 15.4 GB
+     - all 272, in tiling mode, in every window
+     - 0
+
+From ``build/flow/drc_extra.log``, ``build/flow/drc_extra.txt`` and ``build/flow/drc_extra_cut.txt``
+(frozen), and the same files under ``build/eco/``:
+
+::
+
+   build/flow/final.gds: 2372.64 x 1493.10 um, 6 x 4 windows of 395.44 x 373.28 um with a 50.0 um border, 272 rules
+   7 windows at a time, 1 threads each, tiles of 700.0 um with a 30.0 um border, bound 10800 s
+   valbonne_rng_r2c4              10054035 shapes  exit   0  wall    3139 s  cpu    3131 s  peak    4123 MB
+   every window ran all 272 rules in tiling mode
+   wall 8805 s, processor 47441 s, largest window peak 4123 MB, peak of the running windows together 14725 MB
+   DRC markers 0 in 1 reports
+   46912 markers in 24 window reports, the farthest 0.710 um from its window's outline
+
+   build/eco/final.gds: 2372.64 x 1493.10 um, 6 x 4 windows of 395.44 x 373.28 um with a 50.0 um border, 272 rules
+   6 windows at a time, 1 threads each, tiles of 700.0 um with a 30.0 um border, bound 10800 s
+   valbonne_rng_r2c4              10060033 shapes  exit   0  wall    3147 s  cpu    3141 s  peak    3929 MB
+   every window ran all 272 rules in tiling mode
+   wall 8975 s, processor 47167 s, largest window peak 3929 MB, peak of the running windows together 15385 MB
+   DRC markers 0 in 1 reports
+   47944 markers in 24 window reports, the farthest 0.710 um from its window's outline
+
+The wall and processor times of these lines leave out the window taken from the first run (886 s
+frozen, 855 s ECO); ``scripts/drc_cut_markers.py`` was run by hand on the finished runs, as the
+target now runs it. Both end ``DRC markers 0 in 1 reports`` (``scripts/drc_summary.py`` on the merged report): the
+extra rules give no marker in the block's own layout and none inside the SRAM layouts, on either
+GDS, within the stated bound.
+
+The windows' own reports hold 46,912 markers (frozen) and 47,944 (ECO), all left out of the
+merged report because their centres lie in another window's core. ``scripts/drc_cut_markers.py``
+finds every one of them within 0.71 um of its window's outline: they come from the cut itself,
+chiefly NW.c, pSD.c, NW.e and M1.d where wells, implants and wires are cut open, and each lies in
+the border of a window whose neighbour holds the same place 50 um from its own outline.
+
+The bare SRAM layouts of the kit, run the same way (``make drc-extra-sram``, one window of each at
+a time), give no marker either:
+
+::
+
+   RM_IHPSG13_2P_512x32_c2_bm_bist    2 windows    724 s    DRC markers 0
+   RM_IHPSG13_1P_512x64_c2_bm_bist    2 windows  1,002 s    DRC markers 0
+   RM_IHPSG13_1P_256x32_c2_bm_bist    2 windows    358 s    DRC markers 0
+
+``make drc-extra-bad`` builds a row of kit cells with a Metal2 island under the minimum area, a
+Metal2 wire ending flush with its Via1, and a 4 x 4 Via1 array at the spacing of a small group,
+and runs it the same way with windows of 10 um: the run flags M2.c1, M2.d and V1.b1 (and M2.c),
+as it must. It is part of ``make ci``.
+
+What was not run: the density rules (the filled chip's), and ``make drc-full`` (the deck's
+ordinary rules) on the release 1.1 GDS. Sign-off's own DRC run, without the extra rules, gave 0
+markers on each database of release 1.1.

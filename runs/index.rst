@@ -161,7 +161,7 @@ with ideal clocks.
      - 0
      - 0
      - 35,630 and 37,192; same DEFs as recorded
-   * - ``drc_full.rst``
+   * - ``drc_full.rst``, ordinary rules
      - kit's full DRC deck without density on the frozen GDS
      - not timed
      - not timed
@@ -193,3 +193,11 @@ with ideal clocks.
      - 0
      - 0
      - 36,019 and 37,592; same DEFs as recorded; checkout unchanged
+   * - ``drc_full.rst``, extra rules (commit a1189d9)
+     - kit's extra rules in tiling mode on the frozen and ECO GDS of release 1.1 and the bare SRAMs
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - 0 and 0, in 2 h 27 min and 2 h 30 min; 0 on each bare SRAM
+     - release 1.1 DEFs

@@ -15,7 +15,8 @@ installed, and the ECO one, which takes the later kit release.
 
 Release 1.1 is commit `8f896e2`. It isolates every port of both databases by a buffer of its own,
 which release 1.0 (commit `a16ef60`, still rebuilt by `make signoff` at that commit) did not, and
-makes `make signoff` leave the checkout unchanged. The figures below come from the whole sign-off
+makes `make signoff` leave the checkout unchanged; the kit's extra DRC rules, run on both of its
+GDS files at commit a1189d9 with the same DEFs, give no marker (`runs/drc_full.rst`). The figures below come from the whole sign-off
 runs with `--record` of the rebuilt databases (`runs/ports.rst`, `runs/signoff.csv`), both ending
 `SIGNOFF PASS`. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 8f896e2 rebuilt
 the same DEFs, SPEFs and netlists, passed both sign-off runs again with the release bars and
@@ -43,6 +44,7 @@ raised by 10%. Figures marked "own" come from the project's own checks on the sa
 | Size | about 31,000 placed cells (corrected plan 29,300 synthesized, 37,000 placed) | 36,019 placed cells, 29,168 synthesized | 37,592 placed cells |
 | Banned cells of the later kit | none in the ECO database | 8,220 (census in `build/flow/reports/census.rpt`) | 0 (own) |
 | DRC, LVS, antennas | clean | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations |
+| Kit's extra DRC rules | clean | 0 markers in tiling mode, 2 h 27 min (`make drc-extra`) | 0 markers in tiling mode, 2 h 30 min |
 | Power, bench workload | reported | 49.0 mW | 49.8 mW |
 
 ## Status
@@ -81,8 +83,8 @@ Open:
   stands for the chip's grid above them; the chip's share of the 3% is not known here.
 - The kit's whole DRC deck without density rules (`make drc-full`, `runs/drc_full.rst`): its 37
   tables of ordinary rules on the release 1.0 frozen GDS give only 4,608 `metal1_pin_Offgrid`
-  markers, all inside the kit's 1P SRAM layouts and the same count as on the bare SRAMs. Its
-  extra rules are recorded in `runs/drc_full.rst`; sign-off runs the deck without them.
+  markers, all inside the kit's 1P SRAM layouts and the same count as on the bare SRAMs. It was
+  not run again on the 1.1 GDS; sign-off's own DRC run gave 0 markers on both.
 - The density rules belong to the filled chip and were not run on the block, which has no metal
   fill.
 - One mutant survives (`u_ch1.in_epoch` not reset); `tb/README.rst` shows why no test at the
@@ -112,6 +114,7 @@ RTL, and the early sign-off of the placed design.
 | `make handoff [HANDOFF_NAME=eco]` | hand-off views in `build/handoff/frozen/` or `build/handoff/eco/`; `make views` copies the committed ones to `views/`, `make check-views` checks them |
 | `make own-checks`, `make own-checks-eco` | the project's own checks of each database |
 | `make drc-full` | the kit's whole DRC deck without density rules, on the frozen GDS |
+| `make drc-extra`, `make drc-extra-sram` | the kit's extra rules in tiling mode, window by window, on the frozen GDS (or the ECO's: `DRC_GDS=build/eco/final.gds DRC_DEF=build/eco/final.def DRC_EXTRA_DIR=build/eco/drc_extra`) and on the bare SRAMs |
 | `make signoff` | both databases and their views from the RTL, each with the sign-off command and the own checks; it compares the ECO record with the committed one and fails if it changed any file of the checkout |
 
 `build/` may be a link to a folder outside the checkout. Every stage saves its database and
