@@ -11,8 +11,12 @@ foreach lib $::env(SRAM_SLOW_LIBS) {
 read_lef $::env(TECH_LEF)
 
 # the installed kit's cells, less the open flow platform's DONT_USE_CELLS but for the instantiated
-# clock gate
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# clock gate, and less any cells in SYNTH_EXCLUDED_CELLS
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+if {[info exists ::env(SYNTH_EXCLUDED_CELLS)]} {
+    lappend dont_use {*}$::env(SYNTH_EXCLUDED_CELLS)
+}
+set_dont_use $dont_use
 
 # design rules
 read_rtl -top valbonne_rng $rtl_files

@@ -24,6 +24,8 @@ SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/valbonne_rng.v
 # pinned, since the netlist depends on the thread count
 SYNTH_THREADS = 8
+# cells barred on top of those in synth.tcl, as a list of patterns
+SYNTH_EXCLUDED_CELLS ?=
 
 .PHONY: synth equivalence
 
@@ -32,12 +34,14 @@ synth: $(SYNTH_NETLIST)
 # rerun on a change of content, as the layout stages do
 $(SYNTH_DIR)/synth.key: tools/synth.tcl constraints/func.sdc $(RTL_FILES) FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(SYNTH_THREADS)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(SYNTH_THREADS)'; $(if $(SYNTH_EXCLUDED_CELLS),echo '$(SYNTH_EXCLUDED_CELLS)';) } \
+	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.key
 	mkdir -p $(SYNTH_DIR)
 	TECH_LEF=$(TECH_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_SLOW_LIBS="$(SRAM_SLOW_LIBS)" \
+	  $(if $(SYNTH_EXCLUDED_CELLS),SYNTH_EXCLUDED_CELLS="$(SYNTH_EXCLUDED_CELLS)") \
 	  gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(RTL_FILES) >$(SYNTH_DIR)/synth.log 2>&1 || \
 	  { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 tools/cell_classes.py $(SYNTH_DIR)/cell_usage.rpt >$(SYNTH_DIR)/cell_classes.rpt
