@@ -51,7 +51,7 @@ endef
 $(eval $(call stage,1_floorplan,$(NETLIST) $(SDC) $(COMMON) $(BLOCK)/floorplan.tcl $(BLOCK)/settings/floorplan.tcl,,floorplan))
 $(eval $(call stage,2_scan,$(FLOW)/1_floorplan.key $(BLOCK)/scan.tcl $(BLOCK)/settings/scan.tcl,$(FLOW)/1_floorplan.odb,scan))
 $(eval $(call stage,3_pdn,$(FLOW)/2_scan.key $(BLOCK)/pdn.tcl $(BLOCK)/settings/pdn.tcl,$(FLOW)/2_scan.odb,pdn))
-$(eval $(call stage,4_global_place,$(FLOW)/3_pdn.key $(BLOCK)/global_place.tcl $(BLOCK)/stitch.tcl $(BLOCK)/ports.tcl $(BLOCK)/settings/floorplan.tcl $(BLOCK)/settings/scan.tcl $(BLOCK)/settings/place.tcl,$(FLOW)/3_pdn.odb,global_place))
+$(eval $(call stage,4_global_place,$(FLOW)/3_pdn.key $(BLOCK)/global_place.tcl $(BLOCK)/spares.tcl $(BLOCK)/settings/spares.tcl $(BLOCK)/stitch.tcl $(BLOCK)/ports.tcl $(BLOCK)/settings/floorplan.tcl $(BLOCK)/settings/scan.tcl $(BLOCK)/settings/place.tcl,$(FLOW)/3_pdn.odb,global_place))
 $(eval $(call stage,5_place,$(FLOW)/4_global_place.key $(BLOCK)/place.tcl $(BLOCK)/settings/place.tcl,$(FLOW)/4_global_place.odb,place))
 $(eval $(call stage,6_clock,$(FLOW)/5_place.key $(BLOCK)/clock.tcl $(BLOCK)/settings/clock.tcl,$(FLOW)/5_place.odb,clock))
 $(eval $(call stage,7_route,$(FLOW)/6_clock.key $(BLOCK)/route.tcl $(BLOCK)/settings/route.tcl,$(FLOW)/6_clock.odb,route))

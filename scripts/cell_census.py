@@ -14,6 +14,7 @@ BANNED = ("sg13g2_dlygate*", "sg13g2_buf_1", "sg13g2_inv_1")
 # first pattern that matches wins, and a cell that matches none is taken from the netlist.
 ORIGINS = [
     ("fill and decap", None, re.compile(r"^(sg13g2_fill_|sg13g2_decap_)")),
+    ("spare cells", re.compile(r"^spare_"), None),
     ("diodes", re.compile(r"^ANTENNA"), re.compile(r"^sg13g2_antenna")),
     ("ties", re.compile(r"^tie_"), re.compile(r"^sg13g2_tie")),
     ("port buffers", re.compile(r"^port_buffer"), None),
@@ -100,6 +101,9 @@ def main():
             placed_area += row["area"]
         banned_cells += count
         banned_area += area
+    spares = table.get("spare cells", {"cells": 0, "area": 0.0})
+    lines.append(f"{'function cells':28} {placed - spares['cells']:8d} {placed_area - spares['area']:12.1f}")
+    lines.append(f"{'spare cells':28} {spares['cells']:8d} {spares['area']:12.1f}")
     lines.append(f"{'placed cells':28} {placed:8d} {placed_area:12.1f}")
     lines.append(f"{'banned instances':28} {banned_cells:8d} {banned_area:12.1f}")
     lines += ["", "banned masters by origin"]

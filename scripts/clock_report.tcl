@@ -62,6 +62,13 @@ foreach sink $sinks {
   set edge_time [sta::time_sta_ui [lindex [$clock waveform] $index]]
   set early [get_property $pin arrival_min_$edge]
   set late [get_property $pin arrival_max_$edge]
+  foreach arrival [list $early $late] {
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      puts "OWN clock_insertion_ns - limit $insertion_limit FAIL ([get_full_name $pin] has no finite arrival, $arrival)"
+      puts "OWN clock_skew_ns - limit $skew_limit FAIL ([get_full_name $pin] has no finite arrival, $arrival)"
+      exit 1
+    }
+  }
   set macro [[[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster] isBlock]
   dict lappend arrivals [get_property $clock full_name] [list [expr {($early + $late) / 2 - $edge_time}] [get_full_name $pin] $macro]
 }

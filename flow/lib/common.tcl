@@ -245,11 +245,18 @@ proc flow_pin_name {iterm} {
   return [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# A pin that no clock reaches has no arrival, and the timer gives it as infinite. Any lead or
+# spread taken from it would be meaningless, so the run stops.
 proc flow_late_arrival {iterm} {
-  return [get_property [get_pins [flow_pin_name $iterm]] arrival_max_rise]
+  set arrival [get_property [get_pins [flow_pin_name $iterm]] arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival != $arrival || abs($arrival) > 1e6} {
+    error "[flow_pin_name $iterm] has no finite clock arrival ($arrival)"
+  }
+  return $arrival
 }
 
-# clock pins of the registers, with their places; clock gates are not registers here
+# Clock pins of the registers that a clock reaches, with their places. A register whose clock pin
+# is tied or open is not a sink of the tree and is left out. Clock gates are not registers here.
 proc flow_registers {gate_masters} {
   set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -258,9 +265,13 @@ proc flow_registers {gate_masters} {
       continue
     }
     set clock_pin [$inst findITerm CLK]
-    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-      lappend registers [list $clock_pin {*}[flow_centre $inst]]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
     }
+    if {[llength [get_property [get_pins [flow_pin_name $clock_pin]] clocks]] == 0} {
+      continue
+    }
+    lappend registers [list $clock_pin {*}[flow_centre $inst]]
   }
   return $registers
 }

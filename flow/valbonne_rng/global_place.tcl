@@ -3,6 +3,7 @@ source [file dirname [info script]]/settings/floorplan.tcl
 source [file dirname [info script]]/settings/pdn.tcl
 source [file dirname [info script]]/settings/scan.tcl
 source [file dirname [info script]]/settings/place.tcl
+source [file dirname [info script]]/settings/spares.tcl
 
 flow_load 3_pdn
 set_routing_layers -signal $::floorplan(signal_layers) -clock $::floorplan(signal_layers)
@@ -13,6 +14,7 @@ if {$::place(timing_driven)} {
   global_placement -density $::place(density)
 }
 
+source [file dirname [info script]]/spares.tcl
 source [file dirname [info script]]/stitch.tcl
 source [file dirname [info script]]/ports.tcl
 global_connect

@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/settings/floorplan.tcl
 source [file dirname [info script]]/settings/pdn.tcl
 source [file dirname [info script]]/settings/place.tcl
+source [file dirname [info script]]/settings/spares.tcl
 
 flow_load 4_global_place
 set_routing_layers -signal $::floorplan(signal_layers) -clock $::floorplan(signal_layers)
@@ -85,7 +86,7 @@ foreach name [split [read -nonewline $input] \n] {
   set synthesized($name) 1
 }
 close $input
-foreach class {logic flops gates ties tree lockup hold repair macros} {
+foreach class {logic flops gates ties tree lockup hold repair spares macros} {
   set cells($class) 0
   set area($class) 0.0
 }
@@ -96,6 +97,8 @@ foreach inst [$block getInsts] {
   set master_name [$master getName]
   if {[$master isBlock]} {
     set class macros
+  } elseif {[string match $::spares(prefix)* $name]} {
+    set class spares
   } elseif {[string match sg13g2_tie* $master_name]} {
     set class ties
   } elseif {[string match scan_lockup* $name]} {
@@ -124,6 +127,10 @@ foreach class {logic flops gates ties tree lockup hold repair} {
   incr placed $cells($class)
   set cell_area [expr {$cell_area + $area($class)}]
 }
+append text [format "%-8s %8d %12.0f\n" function $placed $cell_area]
+append text [format "%-8s %8d %12.0f\n" spares $cells(spares) $area(spares)]
+incr placed $cells(spares)
+set cell_area [expr {$cell_area + $area(spares)}]
 append text [format "%-8s %8d %12.0f\n" placed $placed $cell_area]
 append text [format "%-8s %8d %12.0f\n" macros $cells(macros) $area(macros)]
 append text "banned cells [llength [flow_banned_cells]]\n"

@@ -15,11 +15,12 @@ set ::eco(replacements) {
 }
 
 # DEF carries no dont_touch, so the frozen flow's marks are set again by name: the clock trunk,
-# the SRAM branches, the SRAM ties and the port buffers, and every net among them.
-set ::eco(dont_touch) {clk_trunk_* sram_clk_* tie_sram_* port_buffer*}
+# the SRAM branches, the SRAM ties, the port buffers and the spare cells, and every net among
+# them. The spare flops are marked too, since the ECO builds no clock tree.
+set ::eco(dont_touch) {clk_trunk_* sram_clk_* tie_sram_* port_buffer* spare_*}
 
 # cells that stay where the frozen layout has them
-set ::eco(kept_in_place) {clk_trunk_* sram_clk_* u_clocks.u_gate_*}
+set ::eco(kept_in_place) {clk_trunk_* sram_clk_* u_clocks.u_gate_* spare_*}
 
 # repairs, on the raised capacitance
 set ::eco(hold_margin) $::route(final_hold_margin)
