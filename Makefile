@@ -210,5 +210,6 @@ clean-flow:
 
 include kit.mk
 include eco.mk
+include metal.mk
 include handoff.mk
 include checks.mk

@@ -1,8 +1,9 @@
 # Hand-off views of one database, in build/handoff/NAME. NAME is frozen (the layout flow's
-# database and the installed kit) or eco (the ECO database and the updated kit).
+# database and the installed kit), eco (the ECO database and the updated kit) or metal (the metal
+# revision and the updated kit).
 HANDOFF_NAME ?= frozen
-HANDOFF_DB ?= $(if $(filter eco,$(HANDOFF_NAME)),build/eco,build/flow)
-HANDOFF_KIT ?= $(if $(filter eco,$(HANDOFF_NAME)),build/kit_update)
+HANDOFF_DB ?= $(if $(filter eco metal,$(HANDOFF_NAME)),build/$(HANDOFF_NAME),build/flow)
+HANDOFF_KIT ?= $(if $(filter eco metal,$(HANDOFF_NAME)),build/kit_update)
 HANDOFF = build/handoff/$(HANDOFF_NAME)
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift

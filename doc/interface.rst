@@ -196,7 +196,7 @@ OKAY and ignore writes with OKAY. Write-only registers read 0.
      - ``ID``
      - RO
      - 0x524E4701
-     - block identifier
+     - [31:8] block code 0x524E47, [7:0] revision, 0x01 for the base layers
    * - 0x0004
      - ``CTRL``
      - RW
@@ -302,6 +302,8 @@ A tracking channel stays in state 6 until it is armed again or reset.
 Register rules
 ~~~~~~~~~~~~~~
 
+* ``ID[7:0]`` is raised by one in every metal revision of the base layers. The block code in
+  ``ID[31:8]`` stays the same.
 * ``ARM`` arms every channel whose bit is set. If a named channel is busy or disabled, the write
   gets SLVERR and neither channel is armed. A write with both bits clear does nothing and gets
   OKAY. An accepted ARM latches ``WINDOW``, clears the channel's record flags and loop state and
