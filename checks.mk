@@ -6,7 +6,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci model-tests unit-tests vectors-check bench-bad function-checks equivalence-placed early
 
 # the landing checks, in the order of their cost
-ci: model-tests unit-tests vectors-check bench-bad kit-update-bad check-views-bad function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad records-bad drc-extra-bad equivalence-placed early
+ci: model-tests unit-tests vectors-check bench-bad kit-update-bad check-views-bad function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad drc-extra-bad equivalence-placed early
 
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -34,6 +34,23 @@ bench-bad:
 
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# The spare check must refuse a layout whose spares break each rule, every fault by its own line:
+# a group without its xor2, a spare input left open, a spare output driving logic, a tie serving
+# nine pins, a spare flop with its clock tied, and a cell beyond the distance rule. The case is
+# written by tests/cases/spares_bad.py.
+SPARE_FAULTS = 'group: spare_1 no xor2' 'tie: spare_2_nand2/B is open' 'output: spare_3_nor2/Y drives _100_/A' \
+  'tie: spare_5_tie_high serves 9 pins' 'clock: spare_4_flop0/CLK is tied' 'distance: _102_ is'
+.PHONY: check-spares-bad
+check-spares-bad:
+	@mkdir -p build/spares_check/bad
+	@if PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_spares.py --def tests/cases/spares_bad.def \
+	  > build/spares_check/bad/check_spares.log; then echo "spares_bad passed the check"; exit 1; fi
+	@for fault in $(SPARE_FAULTS); do \
+	  grep -F "FAIL spare $$fault" build/spares_check/bad/check_spares.log || { echo "spares_bad: no fault $$fault"; exit 1; }; \
+	done
+	@grep '^OWN' build/spares_check/bad/check_spares.log
+	@echo "spares_bad refused, as expected"
 
 equivalence-placed: $(FLOW)/4_global_place.odb
 	$(MAKE) equivalence NETLIST=$(FLOW)/ci_place.v EQ_DIR=build/eq_placed
@@ -63,16 +80,18 @@ own-checks-eco: $(ECO)/final.odb
 own-checks-eco-bad: $(FLOW)/final.odb
 	$(OWN_CHECKS) --bad --name valbonne_rng_eco --frozen $(FLOW)
 
-# Both databases from the RTL to GDS, each followed by the sign-off command and the own checks.
-# The ECO starts only from a frozen layout whose DEF is the signed-off one.
+# The three levels from the RTL to GDS, each followed by the sign-off command and the own checks.
+# The ECO starts only from a frozen layout whose DEF is the signed-off one, and the metal revision
+# only from the signed-off ECO DEF.
 SIGNOFF_ECO_CONFIG = signoff/valbonne_rng_eco.toml
-.PHONY: signoff signoff-start signoff-checkout signoff-frozen signoff-eco own-checks-eco own-checks-eco-bad
+.PHONY: signoff signoff-start signoff-checkout signoff-frozen signoff-eco signoff-metal own-checks-eco own-checks-eco-bad \
+  own-checks-metal own-checks-metal-bad
 
 # The run must leave the checkout as it found it: the state of the tracked and untracked files
 # is taken before and compared after.
 CHECKOUT_STATE = { git status --porcelain; git diff; } | sha256sum
 
-signoff: signoff-start signoff-frozen signoff-eco signoff-checkout
+signoff: signoff-start signoff-frozen signoff-eco signoff-metal signoff-checkout
 
 signoff-start:
 	mkdir -p build/signoff
@@ -93,3 +112,31 @@ signoff-eco: signoff-frozen
 	$(MAKE) handoff check-views HANDOFF_NAME=eco
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks-eco own-checks-eco-bad
+
+# The register query must leave out a spare flop whose clock pin is tied, which the query of
+# release 1.1 took with an infinite arrival, and the arrival query must stop on that pin.
+.PHONY: clock-query-bad
+clock-query-bad: $(FLOW)/4_global_place.odb
+	@mkdir -p build/clock_query_bad
+	FLOW_BUILD=$(FLOW) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(SDC) $(PNR) tests/cases/spare_tied_clock.tcl \
+	  > build/clock_query_bad/run.log 2>&1 || { tail -n 20 build/clock_query_bad/run.log; exit 1; }
+	@grep '^CASE' build/clock_query_bad/run.log
+	@grep -q -i -E '^CASE net query takes .*arrival -?inf' build/clock_query_bad/run.log || \
+	  { echo "the net query did not show the infinite arrival"; exit 1; }
+	@grep -q '^CASE clock query leaves out' build/clock_query_bad/run.log || { echo "the clock query took the tied pin"; exit 1; }
+	@grep -q '^CASE arrival query stops: .*no finite clock arrival' build/clock_query_bad/run.log || \
+	  { echo "the arrival query did not stop"; exit 1; }
+	@echo "tied spare clock left out and refused, as expected"
+
+own-checks-metal: $(METAL)/final.odb
+	$(OWN_CHECKS) --layout $(METAL) --name valbonne_rng_metal --frozen $(ECO) --floorplan $(FLOW)/floorplan.def \
+	  --chains $(FLOW)/scan_chains.txt --used $(METAL)/spares_used.txt
+
+own-checks-metal-bad: $(FLOW)/final.odb
+	$(OWN_CHECKS) --bad --name valbonne_rng_metal --frozen $(ECO)
+
+signoff-metal: signoff-eco
+	$(MAKE) metal metal-synth metal-bench metal-check-gds
+	$(MAKE) handoff check-views HANDOFF_NAME=metal
+	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(MAKE) metal-record-compare own-checks-metal own-checks-metal-bad

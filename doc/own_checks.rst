@@ -3,10 +3,11 @@ Own checks
 
 Six short scripts measure the targets of ``valbonne_rng`` that the sign-off command does not
 judge: the scan chains, unknown control outputs after reset, the clock tree's insertion delay and
-skew with the SRAM clock pins included, the area of hold repair, the utilization, and the
-isolation of every port by a buffer of its own. Three more
+skew with the SRAM clock pins included, the area of hold repair, the utilization, the
+isolation of every port by a buffer of its own, and the spare cells. Three more
 judge the ECO database against the frozen one: no banned cell, an unchanged power grid, and the
-macros and unresized cells in their frozen places. Their limits are those of the specification's
+macros and unresized cells in their frozen places. The metal revision is judged by the same
+scripts against the ECO database. Their limits are those of the specification's
 Targets table and of the kit update. Each script prints one line per figure, and
 ``scripts/own_checks.py`` runs them all, prints the lines together and writes them to
 ``build/own/NAME.json``.
@@ -50,6 +51,19 @@ Targets table and of the kit update. Each script prints one line per figure, and
      - ``scripts/check_ports.py``
      - 0
      - ``build/flow/final.def`` and ``build/eco/final.def``
+   * - ``spare_distance_um``
+     - ``scripts/check_spares.py``
+     - at most 200 um
+     - every ``final.def``
+   * - ``spare_faults``
+     - ``scripts/check_spares.py``
+     - 0
+     - every ``final.def``
+   * - ``spare_changes``
+     - ``scripts/check_spares.py``
+     - 0
+     - ``build/eco/final.def`` against ``build/flow/final.def``, ``build/metal/final.def``
+       against ``build/eco/final.def``
    * - ``banned_instances``
      - ``scripts/cell_census.py``
      - 0
@@ -287,6 +301,36 @@ on AXI inputs. ``scan_out[5]`` to ``scan_out[7]`` share their nets with ``s_axi_
 ``s_axi_rvalid`` and ``s_axi_rresp[1]``. The ECO swapped the delay gate on ``dm_sample0[5]``
 for a buffer, which moves that port from ``input_logic`` to ``foreign_buffer``. The placed
 design of that release had no port buffers yet, and its clock port was not judged.
+
+Spare cells
+-----------
+
+``scripts/check_spares.py`` reads the kinds, masters and tie plan of the spare groups from
+``flow/valbonne_rng/settings/spares.tcl`` and holds the cells named ``spare_N_KIND`` of a DEF to
+them:
+
+* Every group holds every kind with its master and its three ties, and no other cell is named
+  ``spare_*``.
+* Every spare input is on the net of the tie that the settings name, that net is driven by that
+  tie alone, and no tie serves more than 8 pins or a pin outside its group.
+* Every spare output is open, but for the Q pin of a spare flop, which may drive the scan path
+  only (the next flop's SCD, a lockup latch, hold and repair buffers, a scan-out port buffer).
+* A spare flop's clock pin is reached from ``clk`` through clock buffers, its SCD from the
+  chain and its SCE from ``scan_en``.
+* Every standard cell but fill lies within 200 um (Manhattan, centre to centre) of a spare of
+  each kind: the flops, the NAND2, NOR2, inverter, buffer, MUX2, XOR2, AOI21 and the diodes.
+  ``spare_distance_um`` is the worst distance over cells and kinds.
+
+``spare_faults`` counts the faults of the first four rules. With ``--start``, ``spare_changes``
+counts the spares of the start database that changed master, place or any connection, other than
+the scan pins of a spare flop, where hold repair may put a buffer on the chain link (those are
+listed apart). The spares that a metal revision used are given with ``--used`` and are exempt
+from the tie, open-output and change rules. ``make check-floorplan`` runs the same check on the
+placed design, where, before legalization, cells that global placement left on a macro or in a
+keep-out are not measured. ``tests/cases/spares_bad.def`` (written by
+``tests/cases/spares_bad.py``) has a group without its XOR2, an open NAND2 input, a NOR2 output
+driving logic, a tie serving nine pins, a spare flop with a tied clock and a cell over 300 um from
+every spare, and ``make check-spares-bad`` requires each fault's line.
 
 Results
 -------

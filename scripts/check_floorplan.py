@@ -7,6 +7,7 @@ import re
 import sys
 
 import check_ports
+import check_spares
 
 UTILIZATION_TOLERANCE = 1.0
 COLUMN_TOLERANCE = 5.0
@@ -308,6 +309,7 @@ def check(arguments):
     prefix = settings.get("place.port_buffer_prefix", [None])[0]
     port_violations = []
     notes = []
+    ports = None
     try:
         if not prefix:
             raise ValueError("the place settings name no port buffer prefix")
@@ -324,8 +326,39 @@ def check(arguments):
     for note in notes:
         print(f"NOTE {note}")
 
+    # Spare cells, on the same netlist. Global placement leaves cells on the macros and in the
+    # keep-outs, where no cell will stay, so before legalization the reach is judged over the
+    # cells outside them.
+    spares = "spares not checked"
+    away = []
+    if not arguments.legal:
+        for macro in macros.values():
+            if macro["x"] is not None:
+                x0, y0, x1, y1 = placed_box(macro, sizes)
+                halo = float(settings["floorplan.halo_other_edges"][0])
+                away.append((x0 - halo, y0 - halo, x1 + halo, y1 + halo))
+        away += [tuple(box) for box in placed["blockages"]]
+    try:
+        plan = check_spares.read_plan(arguments.settings)
+        layout = ports if ports is not None else check_ports.read_layout(arguments.placed)
+        directions = check_ports.read_directions(set(layout["components"].values()) |
+                                                 {master for master, _ in plan["kinds"].values()} |
+                                                 {master for master, _ in plan["ties"].values()})
+        result = check_spares.check(layout, directions, check_spares.read_sizes(), plan, away=away)
+    except (OSError, ValueError) as error:
+        faults.append(f"spares not checked: {error}")
+    else:
+        faults += [f"spare {category}: {where} {detail}" for category, where, detail in result["faults"]]
+        faults += [f"spare {line}" for line in check_spares.distance_faults(result, plan)]
+        if result["distance"]["left_out"]:
+            print(f"NOTE spare reach not measured for {result['distance']['left_out']} cells that global "
+                  "placement left on a macro or in a keep-out")
+        worst = result["distance"]["worst"]
+        spares = f"{len(result['groups'])} spare groups with {len(result['faults'])} faults" + \
+            (f", the farthest spare {worst[0]:.1f} um from {worst[1]} ({worst[2]})" if worst else "")
+
     print(f"starting utilization {utilization:.2f}%, {len(macros)} macros, {len(placed['pins'])} pins, "
-          f"chains {lengths}, {len(port_violations)} port isolation faults")
+          f"chains {lengths}, {len(port_violations)} port isolation faults, {spares}")
     return faults
 
 

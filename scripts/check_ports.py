@@ -59,16 +59,28 @@ def section(text, keyword, path):
     return entries
 
 
+PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|FIRM|COVER)\b(?:\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*([NSEWF]{1,2})\b)?")
+
+
 def read_layout(path):
-    """Masters, ports and net connections of a DEF, with names unescaped."""
+    """Masters, ports and net connections of a DEF, with names unescaped, and the placement
+    (status, x, y, orientation, in database units) of every placed component."""
     text = open(path).read()
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
 
     components = {}
+    placements = {}
     for entry in section(text, "COMPONENTS", path):
         words = entry.split()
         if len(words) < 2:
             raise ValueError(f"{path}: unreadable component '{entry.strip()[:60]}'")
-        components[plain(words[0])] = words[1]
+        name = plain(words[0])
+        components[name] = words[1]
+        place = PLACEMENT.search(entry)
+        if place:
+            if place.group(2) is None:
+                raise ValueError(f"{path}: unreadable placement of component {name}")
+            placements[name] = (place.group(1), int(place.group(2)), int(place.group(3)), place.group(4))
 
     ports = {}
     for entry in section(text, "PINS", path):
@@ -90,7 +102,8 @@ def read_layout(path):
         if CONNECTION.sub("", rest).strip():
             raise ValueError(f"{path}: unreadable connections of net {name}")
         nets[plain(name)] = [(plain(inst), plain(pin)) for inst, pin in CONNECTION.findall(rest)]
-    return {"components": components, "ports": ports, "nets": nets}
+    return {"components": components, "ports": ports, "nets": nets, "placements": placements,
+            "units": int(units.group(1)) if units else None}
 
 
 def lef_folders():

@@ -40,6 +40,7 @@ def checks(stage, build, bad, arguments):
     placement_layout = layout
     ports_layout = layout
     ports_chains = chains
+    spares_layout = layout
 
     if bad:
         scan += ["--case", os.path.join(CASES, "scan_cut_chain.txt")]
@@ -53,7 +54,17 @@ def checks(stage, build, bad, arguments):
         placement_layout = os.path.join(CASES, "placement_moved.def")
         ports_layout = os.path.join(CASES, "ports_bad.def")
         ports_chains = os.path.join(CASES, "ports_bad_chains.txt")
+        spares_layout = os.path.join(CASES, "spares_bad.def")
 
+    # The spares of an ECO database are held to those of the frozen one, and the bad case's to the
+    # frozen ones too, which it does not hold. The spares put to use are known for a real database only.
+    spares = python + ["scripts/check_spares.py", "--def", spares_layout]
+    spare_figures = ["spare_distance_um", "spare_faults"]
+    if arguments.frozen:
+        spares += ["--start", os.path.join(ROOT, arguments.frozen, "final.def")]
+        spare_figures.append("spare_changes")
+    if arguments.used and not bad:
+        spares += ["--used", os.path.join(ROOT, arguments.used)]
     hold = python + ["scripts/hold_area.py", "--def", hold_layout]
     utilization = python + ["scripts/utilization.py", "--floorplan", floorplan, "--final", layout]
     found = [
@@ -64,6 +75,7 @@ def checks(stage, build, bad, arguments):
         ("utilization", utilization, {}, utilization_figures),
         ("ports", python + ["scripts/check_ports.py", "--def", ports_layout, "--chains", ports_chains], {},
          ["port_violations"]),
+        ("spares", spares, {}, spare_figures),
     ]
     # An ECO database holds no banned master, and keeps the frozen power grid, macros and the
     # places of the cells that it did not resize.
@@ -111,6 +123,8 @@ def main():
     parser.add_argument("--floorplan", help="floorplan DEF, if not in the database's folder")
     parser.add_argument("--chains", help="scan chain list, if not in the database's folder")
     parser.add_argument("--frozen", help="folder of the frozen database, for the checks of an ECO")
+    parser.add_argument("--used", help="spare instances that a metal-only revision put to use, one a line "
+                        "(not read with --bad, whose case has spares of its own)")
     arguments = parser.parse_args()
 
     label = arguments.name + ("_bad" if arguments.bad else "" if arguments.stage == "final" else "_" + arguments.stage)
