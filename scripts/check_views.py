@@ -24,11 +24,12 @@ HASHED = {".gds": 1, ".def": 1, ".spef": 3, ".v": 2}
 CHECK_TOLERANCE = 0.002
 OUTPUT_TOLERANCE = 0.005
 
-# The setup figures of these two ports read 2.5 to 4.1 ps later in the model than in the timer
-# (pessimistic, so safe for the chip), at every corner of the frozen database, while every other
-# port agrees within 0.1 ps. Both start the AXI address capture, whose worst paths end behind hold
-# delay gates. The cause is not established, so they alone keep 5 ps on the pessimistic side.
-PESSIMISTIC_SETUP = {"s_axi_arvalid", "s_axi_awvalid"}
+# The setup figures of these ports read 2.5 to 4.3 ps later in the model than in the timer
+# (pessimistic, so safe for the chip), at every corner, while every other port agrees within
+# 0.1 ps. All three start AXI captures whose worst paths end behind hold delay gates; s_axi_wvalid
+# joined the first two in release 1.2, when the spare cells moved its capture logic. The cause is
+# not established, so they alone keep 5 ps on the pessimistic side.
+PESSIMISTIC_SETUP = {"s_axi_arvalid", "s_axi_awvalid", "s_axi_wvalid"}
 PESSIMISTIC_TOLERANCE = 0.005
 
 
