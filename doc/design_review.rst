@@ -179,3 +179,59 @@ them. Tests named ``test_*`` are the reference model's tests in ``model/tests``,
        checks of both final databases (``port_violations``), refused on
        ``tests/cases/ports_bad.def`` by ``make check-ports-bad`` and the own checks' bad mode;
        ``make check-views`` at the plain tolerances
+   * - DR-14
+     - Spare flops with their clock pins on a tie net would be taken by the register query of
+       the tree stage, which took every register whose clock pin has a net. A tied pin has no
+       arrival, the lead over it reads minus infinity, and no SRAM branch would get its delay.
+       At a 190 um pitch a group lies within the 150 um radius around each fold bank's clock
+       leaf, and a looser lead had given 0.581 ns of skew against the limit of 0.6 ns.
+     - high
+     - Spare flops are sinks of the tree and on the chains. Every register query of the flow
+       takes a register only where a clock reaches its clock pin, and stops on an arrival that
+       is not finite.
+     - ``make clock-query-bad`` (a spare with its clock pin tied: the old query takes it at
+       -INF, the new one leaves it out, and the arrival query stops), the stage summaries'
+       register arrivals and the own clock check (``clock_skew_ns``) on every database
+   * - DR-15
+     - A spare flop with a tied clock cannot be used: a fix would join its clock to a leaf that
+       already drives 8 pins, the fanout limit, change the kept clock tree, and leave the flop
+       off the chains, against full scan.
+     - medium
+     - The spare flops are scan flops clocked by the tree and stitched into the chains from the
+       start, with ``D`` tied low and ``RESET_B`` tied high.
+     - the scan shift simulation of every chain on the three databases (own checks
+       ``scan_failing_chains``), the ``[frozen]`` item ``clock_tree`` of the metal revision
+   * - DR-16
+     - Synthesis of the patched RTL with the installed cell set puts drive-1 buffers and
+       inverters in the metal revision's reference netlist, which the later kit's Liberty does
+       not hold, so its size, equivalence and gate-level checks cannot run.
+     - medium
+     - The reference netlist is synthesized from the patched RTL with the later kit's banned
+       cells barred (``make metal-synth``), and the target refuses a netlist with a banned cell.
+     - the equivalence and gate-level simulation items of the metal revision's sign-off run,
+       the bad case of ``make metal-synth``
+   * - DR-17
+     - A grid that left out both spectrum channels would leave the search engine's capture,
+       write and bank-mux logic (about 150,000 um2 of cells) about 400 um from the nearest group,
+       along a channel closed by macros on both sides.
+     - medium
+     - Groups stand on every standard-cell region, and every standard cell lies within 200 um
+       of a spare of each kind.
+     - ``scripts/check_spares.py`` (``spare_distance_um``, ``spare_faults``) in
+       ``make check-floorplan`` on the placed design and in the own checks of all three
+       databases, refused on ``tests/cases/spares_bad.def`` by ``make check-spares-bad``
+   * - DR-18
+     - Spare cells, the revision field and the third level were not placed in the
+       specification: spares read as cells without function or a padded size, ``ID`` had no
+       revision field, and the metal level was tied to no change.
+     - medium
+     - Spares are a class of their own in the size table and the census. ``ID[7:0]`` is the
+       revision of the base layers. The metal revision is the level that proves a metal-only
+       change on the later-kit database, and it changes only the revision field.
+     - the cell census by class (``reports/census.rpt``), the metal revision's bench, which
+       reads ``ID`` as 0x524E4702 (``make metal-bench`` and its sign-off run)
+
+The review of the spare cells also corrected three smaller points: a group's ties serve at most
+8 pins each, as every tie of the block does; each group holds two spare antenna diodes, because
+a metal revision cannot add one; and the pitch is set by the distance rule, with 2% of the
+placed cells only an expectation.

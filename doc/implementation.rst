@@ -292,6 +292,88 @@ element in shift order, ``flop NAME DOMAIN`` or ``lockup NAME DOMAIN``, where a 
 the domain of the register before it. Names are the instance names of the netlists
 ``ci_place.v`` and ``place.v`` that the flow writes, without the escape of Verilog.
 
+Spare cells
+-----------
+
+Spare cells let a logic fix found after tape-out be made in the metal layers alone. They are
+added by ``flow/valbonne_rng/spares.tcl`` right after global placement, ahead of scan stitching,
+the clock tree and repair, as groups of fixed cells named ``spare_N_KIND``. Each group holds the
+cells below, on two rows and 36.48 um wide. No master of a group is one that the later kit
+release bans, so the kit-update ECO leaves every spare as it was placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Inputs tied to
+   * - ``flop0``, ``flop1``
+     - ``sg13g2_sdfrbp_1``
+     - ``D`` low, ``RESET_B`` high
+   * - ``nand2``
+     - ``sg13g2_nand2_2``
+     - high
+   * - ``nor2``
+     - ``sg13g2_nor2_2``
+     - low
+   * - ``inv2``
+     - ``sg13g2_inv_2``
+     - high
+   * - ``buf2``
+     - ``sg13g2_buf_2``
+     - high
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - low
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - low
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+     - low
+   * - ``diode0``, ``diode1``
+     - ``sg13g2_antennanp``
+     - low
+   * - ``tie_high``, ``tie_low0``, ``tie_low1``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - (ties of the group, 6, 8 and 6 pins)
+
+Every input of a spare is tied, by the group's own ties at no more than 8 pins each, so no spare
+toggles and no gate floats. Spare outputs are left unconnected. The two flops are scan flops:
+their clock pins are on the clock net when they are placed, so the tree builder takes them as
+sinks, and stitching puts them on the chains like every other scan flop, with ``SCD`` and
+``SCE`` from the chain and the enable tree. A fix that uses a spare flop therefore keeps full
+scan and changes no branch of the tree. The logic cells, ties and tie nets are dont_touch, so
+that repair neither sizes nor buffers them. The flops are not, because the tree builder refuses
+a dont_touch sink. Every register query of the flow (the SRAM clock lead, the stage summaries
+and the own clock check) takes a register only where a clock reaches its clock pin, and stops
+on an arrival that is not finite.
+
+Grid and count
+~~~~~~~~~~~~~~
+
+Every standard cell must lie within 200 um (Manhattan, centre to centre) of a spare of each
+kind, which keeps a rewired net short enough to need no repeater. The centre of every kind
+lies within 18.24 + 1.89 = 20.1 um of its group's centre, and a cell centre within 10.7 um of a
+sample point of the free row area (every 10 um along every third row). A group must therefore
+reach each sample within 200 - 20.1 - 10.7 = 169 um.
+
+The groups stand on a staggered grid: rows of points ``pitch`` apart, points two pitches apart
+in a row, and every other row shifted by one pitch. The diamonds of radius ``pitch`` around the
+points tile the plane, so every sample lies within one pitch of a point. The pitch is 166 um,
+3 um inside the reach. A grid point whose diamond holds no free sample gets no group. The
+offset of the grid, in quarter pitches, is the one that leaves the fewest points. A point that
+falls on a macro, its halo or a pin-edge keep-out moves to the nearest legal place within
+120 um, and any sample that no group then reaches gets a group of its own. Last, a group whose
+samples all lie within reach of other groups is left out.
+
+In a core of 3.459 mm2, one point per diamond of 2 x 166\ :sup:`2` um2 gives 63 points. The
+macros cover 36% of the core but cut across most diamonds, and the strips are narrower than a
+diamond (the south strip is 40 um tall, the east strip 140 um wide), so the frozen database
+holds 76 groups: 68 grid points, 42 of which moved out of a keep-out, 9 groups added and one
+left out. That is 1,064 cells and 19,029 um2, 2.9% of the placed cells, against the 2% first
+expected. ``reports/spares.rpt`` lists every group and how it was placed.
+
 Clock structure
 ---------------
 
@@ -429,6 +511,21 @@ routes the nets on changed or moved pins again, repairs antennas and fills. Macr
 trunk and SRAM branches, pins, outline and grid stay as frozen, and the stage stops if any of
 them moves. Every change is listed with its reason in ``build/eco/eco_changes.tsv``, from which
 ``make eco-record`` writes ``runs/eco_changes.txt`` and the figures of ``runs/eco.rst``.
+
+Metal revision
+--------------
+
+``make metal`` runs ``flow/valbonne_rng/metal.tcl`` on the ECO DEF, once its SHA-256 matches
+``runs/eco_def.sha256``, with the later kit's LEFs, Liberty and extraction rules. The script
+rewires spares, ties and existing nets, routes the touched nets incrementally, and stops if any
+cell differs from the start in master, place or orientation, fill included. It never adds,
+removes, moves or resizes a cell, and the tree is left as it is. The change of release 1.2 raises
+the revision field of ``ID``: bit 1 of the read value takes a spare inverter and NAND2 with the
+address-0 decode, and bit 0 loses that decode to a spare tie (``runs/metal.rst``). A rewired net
+that breaks the antenna rule takes a spare diode of the same group. The stage writes the spares
+used to ``build/metal/spares_used.txt``, for the own spare check, and every spare and net it
+touched to ``build/metal/metal_changes.tsv``, from which ``make metal-record`` writes
+``runs/metal_changes.txt`` and the figures of ``runs/metal.rst``.
 
 Routing
 -------
@@ -573,8 +670,8 @@ Flow
    * - Power grid
      - ``pdn.tcl``
      - ``3_pdn.odb``
-   * - Global placement, stitching
-     - ``global_place.tcl``, ``stitch.tcl``
+   * - Global placement, spare cells, stitching, port buffers
+     - ``global_place.tcl``, ``spares.tcl``, ``stitch.tcl``, ``ports.tcl``
      - ``4_global_place.odb``, ``ci_place.def``
    * - Repair, detailed placement, timing
      - ``place.tcl``
@@ -629,7 +726,7 @@ turned, without halo or overlapping another) and on an unconnected supply pin or
    * - ``make drc``
      - the kit's DRC deck on the GDS, in ``build/flow/drc``
    * - ``make ci-place``
-     - synthesis, floorplan, scan swap, power grid, global placement and stitching
+     - synthesis, floorplan, scan swap, power grid, global placement, spare cells and stitching
    * - ``make check-floorplan``
      - the floorplan and scan check on the latest placed DEF
    * - ``make check-floorplan-bad``

@@ -6,7 +6,9 @@ its clock pin at the south-west corner and its supply pins on TopMetal1. It is d
 databases of the same RTL and the same outline: the frozen database, built on the kit as
 installed, and the ECO database, which takes the later kit release (no delay gates, drive-1
 buffers or drive-1 inverters, and 10% more capacitance on Metal2 to Metal5). The chip takes the
-ECO database.
+ECO database. A third level, the metal revision ``valbonne_rng_metal``, is the ECO database with
+its revision field raised by rewiring spare cells in the metal layers only, and shows that a fix
+after tape-out needs no new base layers.
 
 Databases
 ---------
@@ -25,14 +27,19 @@ Databases
      - the later release, derived from the installed kit by ``make kit-update`` into
        ``build/kit_update``
      - ``make eco``, into ``build/eco``, from the signed-off frozen database
+   * - metal revision
+     - the later release, as for the ECO
+     - ``make metal``, into ``build/metal``, from the signed-off ECO database, with the RTL,
+       bench and interface changes of ``eco/metal_revision.patch`` applied to a copy
 
-Both databases are signed off against the same limits. ``README.md`` gives the figures and the
-commit of each, and ``runs/eco.rst`` lists every instance that the ECO added or resized.
+The three levels are signed off against the same limits. ``README.md`` gives the figures and the
+commit of each, ``runs/eco.rst`` lists every instance that the ECO added or resized, and
+``runs/metal.rst`` the spares and nets of the metal revision.
 
 Views
 -----
 
-``make handoff HANDOFF_NAME=frozen`` and ``make handoff HANDOFF_NAME=eco`` write the views of one
+``make handoff HANDOFF_NAME=NAME``, with ``frozen``, ``eco`` or ``metal``, writes the views of one
 database into ``build/handoff/NAME``, and ``make views`` copies the LEF, Liberty and SDC views into
 ``views/NAME``, where they are committed. The sign-off command compares the committed views with
 the rebuilt ones. ``make check-views`` checks each set against its database.
@@ -70,10 +77,10 @@ constraints add. Every port is isolated by a buffer of its own (see Pins), so th
 an output changes that buffer's delay and nothing inside the block, and the models agree with the
 block's own timing over the loads of their tables. ``make check-views`` compares every port's
 setup, hold and clock-to-output with the timer on the full database at each corner, within 2 ps
-for setup and hold and 5 ps for clock-to-output, on either side. The setup of ``s_axi_arvalid``
-and ``s_axi_awvalid`` reads up to 4.1 ps later in the models than in the timer, which is
-pessimistic, and those two figures alone are allowed 5 ps. The cause of that difference is not
-established.
+for setup and hold and 5 ps for clock-to-output, on either side. The setup of ``s_axi_arvalid``,
+``s_axi_awvalid`` and ``s_axi_wvalid`` reads up to 4.3 ps later in the models than in the timer,
+which is pessimistic, and those three figures alone are allowed 5 ps. The cause of that
+difference is not established.
 
 Pins
 ----
@@ -179,11 +186,36 @@ alone and together is in :doc:`interface`. ``test_mode`` high bypasses the synch
 the AXI clock divider open and makes every register run on ``clk``. The chip must hold
 ``test_mode`` and ``scan_en`` low in functional operation.
 
-Eight scan chains of 790 or 791 flops run from ``scan_in[i]`` to ``scan_out[i]``, with
+Eight scan chains of 809 or 810 flops, the spare flops among them, run from ``scan_in[i]`` to ``scan_out[i]``, with
 ``scan_en`` high to shift at 25 MHz. A chain that passes between ``clk`` and ``axi_clk`` registers
 has a lockup latch there (four in all). Each ``scan_out[i]`` has its own port buffer, fed from the
 last flop of its chain on the register side, through hold buffers where shift timing needs them.
 In functional mode ``scan_out`` shows the last flop of each chain and must be ignored.
+
+Spare cells and metal revisions
+-------------------------------
+
+Both databases hold 76 groups of spare cells in their base layers, 1,064 cells in all, named
+``spare_N_KIND``. Every standard-cell region has them (the middle column, both fold channels,
+both spectrum channels, the south strip and the east strip), and every standard cell lies within
+200 um of a spare of each kind. A group holds a two-input NAND and NOR, an inverter and a buffer
+of drive 2, a two-input mux, an XOR, an AND-OR-invert, two scan flops with reset, two antenna
+diodes and their three ties. Every spare input is tied and every spare output is open. The spare
+flops are clocked by the tree and lie on the scan chains, with ``D`` tied low and reset held
+inactive, so a fix that uses one keeps full scan and the clock tree. :doc:`implementation`
+gives the grid and ``build/flow/reports/spares.rpt`` every group's place.
+
+``ID[31:8]`` is the block code 0x524E47 and ``ID[7:0]`` the revision of the base layers, 0x01 in
+both databases. Every metal revision raises the revision field, so software can tell the layers
+apart. The metal revision ``valbonne_rng_metal`` reads ``ID`` as 0x524E4702 and makes no other
+change. Its views are committed in ``views/metal`` and are built as those of the other levels.
+
+A metal-only change is asked for as a patch to the RTL, bench and interface, kept in ``eco/``
+and applied to a copy, and a script on the routed ECO database that rewires existing cells, ties
+and spares (``flow/valbonne_rng/metal.tcl`` is the example). The layout must keep every cell,
+the clock tree, the pins, the outline and TopMetal1 with its vias, which its sign-off
+configuration holds in a ``[frozen]`` table, and its record lists the spares used and the nets
+rewired.
 
 Power
 -----

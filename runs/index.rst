@@ -201,3 +201,43 @@ with ideal clocks.
      - not routed here
      - 0 and 0, in 2 h 27 min and 2 h 30 min; 0 on each bare SRAM
      - release 1.1 DEFs
+   * - ``spares.rst``, first placement
+     - global placement, spare groups of 16 cells on a 165 um grid at the core corner
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 80 groups, 1,280 spare cells (3.4%)
+   * - ``spares.rst``, frozen (commit ee4db88)
+     - 76 groups of 14 cells, whole sign-off run with ``--record``, ``SIGNOFF PASS``
+     - 0.972
+     - 0
+     - 0.072
+     - 0
+     - 0
+     - 35,991 function and 1,064 spare cells, 732,706; 8,019 banned; spares 183.6 um (own)
+   * - ``spares.rst``, ECO (commit ee4db88)
+     - kit-update ECO on it, whole sign-off run with ``--record``, ``SIGNOFF PASS``
+     - 0.663
+     - 0
+     - 0.080
+     - 0
+     - 0
+     - 37,625 function and 1,064 spare cells, 758,134; 0 banned; no spare changed (own)
+   * - ``metal.rst``, first run
+     - metal revision with bit 1 of ``ID`` changed alone
+     - 0.663
+     - 0
+     - 0.080
+     - 0
+     - 0
+     - equivalence failed on ``u_regs.read_data[0]``
+   * - ``metal.rst`` (commit ee4db88)
+     - metal revision, whole sign-off run with ``--record``, ``SIGNOFF PASS``
+     - 0.663
+     - 0
+     - 0.080
+     - 0
+     - 0
+     - the ECO's cells, 3 spares used, 0 cells changed, 5 nets rerouted
