@@ -1102,8 +1102,11 @@ depend on it.
 The first synthesis at ``FFT_WIDTH`` 18 gave 29,283 cells, 3,300 more than planned, mostly in the
 butterfly and the trackers. A width of 16 or 17 loses a search of the testbench, so 18 stays, and
 the plan is corrected to about 29,300 synthesized and 37,000 placed cells. The frozen database
-of release 1.1 holds the cells below, counted by ``scripts/cell_census.py`` from the names that
-each step of the flow gives its cells (fill cells and the nine SRAMs are not counted).
+of release 1.2 holds the cells below, counted by ``scripts/cell_census.py`` from the names that
+each step of the flow gives its cells (fill cells and the nine SRAMs are not counted). Spare
+cells are a class of their own: they serve a later metal-only fix and neither belong to the
+function nor count toward its size. Their number follows from the distance rule of the spare
+grid (:doc:`implementation`, Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -1112,47 +1115,61 @@ each step of the flow gives its cells (fill cells and the nine SRAMs are not cou
      - Cells
      - Area (um2)
    * - logic from synthesis
-     - 20,564
-     - 200,448
+     - 20,557
+     - 200,578
    * - flops
      - 6,327
-     - 401,891
+     - 401,935
    * - clock gates
      - 516
      - 15,916
    * - clock tree (trunk, SRAM branches and leaves)
-     - 1,163
-     - 35,504
+     - 1,265
+     - 37,983
    * - scan-enable tree
-     - 824
-     - 6,049
+     - 769
+     - 5,639
    * - scan lockup latches
      - 4
      - 116
    * - hold repair
-     - 814
-     - 9,997
+     - 951
+     - 11,336
    * - timing repair
-     - 4,908
-     - 32,364
+     - 4,712
+     - 31,416
    * - electrical repair
-     - 349
-     - 2,769
+     - 340
+     - 2,704
    * - port buffers
      - 284
      - 4,122
    * - ties
      - 266
      - 1,931
-   * - antenna diodes
-     - 0
-     - 0
+   * - function cells
+     - 35,991
+     - 713,676
+   * - spare cells (76 groups)
+     - 1,064
+     - 19,029
    * - placed
-     - 36,019
-     - 711,107
+     - 37,055
+     - 732,706
 
 Flops count their scan twins (``sg13g2_sdfrbpq_1``), which are 30% larger than the plain flops
 of the synthesized netlist.
+
+Spare cells and metal revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both databases carry spare cells in their base layers, so that a logic fix after tape-out costs
+only metal masks. Every standard cell lies within 200 um (Manhattan) of a spare of each kind,
+which keeps a rewired net short enough to need no repeater. ``ID[7:0]`` is the revision of the
+base layers, 0x01, and every metal revision raises it. The third level, the metal revision
+``valbonne_rng_metal``, is built from the ECO database, which a new tape-out would use, and
+changes only that field, to 0x02, by rewiring spares, ties and existing cells. It adds, removes,
+moves or resizes no cell and leaves the clock tree, pins, outline and TopMetal1 as they are.
 
 Reference model
 ---------------
