@@ -148,3 +148,34 @@ as it must. It is part of ``make ci``.
 What was not run: the density rules (the filled chip's), and ``make drc-full`` (the deck's
 ordinary rules) on the release 1.1 GDS. Sign-off's own DRC run, without the extra rules, gave 0
 markers on each database of release 1.1.
+
+Extra rules on the metal revision of release 1.2
+------------------------------------------------
+
+``make drc-extra DRC_GDS=build/metal/final.gds DRC_DEF=build/metal/final.def
+DRC_EXTRA_DIR=build/metal/drc_extra DRC_EXTRA_JOBS=6`` ran on the GDS of the metal revision (DEF
+sha256 7e49c0482fcca951, the one of ``runs/metal.rst``) with the settings above, six windows at
+a time, from 17:16 to 19:35, beside the sign-off runs of the three levels and the release run, so
+the machine ran about 20 threads on 15 cores for most of it:
+
+::
+
+   build/metal/final.gds: 2372.64 x 1493.10 um, 6 x 4 windows of 395.44 x 373.28 um with a 50.0 um border, 272 rules
+   6 windows at a time, 1 threads each, tiles of 700.0 um with a 30.0 um border, bound 10800 s
+   valbonne_rng_r2c4              10059694 shapes  exit   0  wall    3428 s  cpu    3378 s  peak    3908 MB
+   every window ran all 272 rules in tiling mode
+   wall 8343 s, processor 44416 s, largest window peak 3908 MB, peak of the running windows together 15084 MB
+   DRC markers 0 in 1 reports
+   48361 markers in 24 window reports, the farthest 0.515 um from its window's outline
+
+The merged report holds no marker: the spare cells, their ties and the rewired nets of the
+revision give none, nor does the rest of the block. The 48,361 markers of the windows' own
+reports lie within 0.52 um of their window's outline and come from the cut, as before. An
+earlier start on the GDS of the first metal run, at 16:56, was stopped at 17:13 when that run
+was replaced, and left no result.
+
+Not run on release 1.2: the extra rules on the ECO GDS, which differs from the metal revision's
+only in the five rewired nets and the wires that the router moved for them, and on the frozen
+GDS, which differs in every cell that the ECO resized or added; ``make drc-full``; and the density
+rules.
+Sign-off's own DRC run gave 0 markers on each of the three levels.

@@ -241,3 +241,11 @@ with ideal clocks.
      - 0
      - 0
      - the ECO's cells, 3 spares used, 0 cells changed, 5 nets rerouted
+   * - ``drc_full.rst``, extra rules on the metal revision of 1.2
+     - kit's extra rules in tiling mode on the metal revision's GDS
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - 0, in 2 h 19 min
+     - metal DEF 7e49c048

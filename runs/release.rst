@@ -1,6 +1,89 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 2e53059. It adds spare cells to the base layers of both databases
+(``runs/spares.rst``) and the metal revision ``valbonne_rng_metal`` (``runs/metal.rst``). A
+clean clone of it, with an empty home folder, ran::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+which synthesized the RTL, built the frozen database, the ECO and the metal revision with the
+patched copy and its reference netlist, their views and view checks, ran the sign-off command
+with the release bars on each and the own checks, and compared the ECO and metal records with
+the committed ones. It took 71 minutes on 15 cores, for most of it beside a DRC run, and ended
+with exit code 0:
+
+::
+
+   check-views: PASS   (three levels)
+   SIGNOFF PASS valbonne_rng: 30 passed; not applicable: lock, frozen, levels, faults
+   records: runs/eco_changes.txt and the figures of runs/eco.rst match this build (the building commit aside)
+   SIGNOFF PASS valbonne_rng_eco: 31 passed; not applicable: lock, levels, faults
+   SIGNOFF PASS valbonne_rng_metal: 31 passed; not applicable: lock, levels, faults
+   records: runs/metal_changes.txt and the figures of runs/metal.rst match this build (the building commit aside)
+   make signoff left the checkout as it found it
+
+``git status`` in the clone was empty afterwards. The lock check has nothing to compare in a clone
+outside the project's work area and was run in the recorded runs at ee4db88. The three runs
+compared their figures with ``runs/signoff.csv`` and the committed views with the rebuilt ones.
+Every own check passed and every bad case was refused (35 refusals). The DEFs, slow-corner SPEFs
+and netlists of the three levels are byte for byte those of the recorded runs, so every figure
+below equals the README's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO
+     - Metal revision
+   * - Setup WNS, slow (ns)
+     - 0.9723
+     - 0.6629
+     - 0.6629
+   * - Hold WNS, fast, func / shift (ns)
+     - 0.0993 / 0.0718
+     - 0.0981 / 0.0795
+     - 0.0982 / 0.0796
+   * - Shift setup WNS, slow (ns)
+     - 18.756
+     - 18.756
+     - 18.756
+   * - Static IR drop, VDD / VSS
+     - 0.118% / 0.149%
+     - 0.183% / 0.152%
+     - 0.183% / 0.152%
+   * - Power (mW)
+     - 51.454
+     - 52.243
+     - 52.243
+   * - Placed cells, function and spare
+     - 35,991 and 1,064
+     - 37,625 and 1,064
+     - 37,625 and 1,064
+   * - Cells added, removed, resized, moved; nets rerouted (sign-off)
+     - not applicable
+     - 1,634, 0, 0, 3,582; 13,173
+     - 0, 0, 0, 0; 5
+   * - Clock insertion, skew (own, ns)
+     - 2.137, 0.428
+     - 2.184, 0.446
+     - 2.186, 0.447
+   * - Spare reach (own, um)
+     - 183.6
+     - 183.6
+     - 183.6
+   * - DEF sha256
+     - d5c00682b45913c2
+     - 17e38c450efbd41e
+     - 7e49c0482fcca951
+
+The ECO's ``cells_resized`` is 0 because its ``[frozen]`` start is the frozen DEF with the banned
+masters already renamed (``runs/eco.rst``); its own record counts 8,019 resized cells.
+
 Release 1.1
 -----------
 

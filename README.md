@@ -14,16 +14,19 @@ database.
 
 ## Targets and results
 
-Release 1.2 adds spare cells to the base layers of both databases and a third level, the metal
-revision `valbonne_rng_metal`, which raises the revision field of `ID` to 0x02 by rewiring spares
-of the ECO database in the metal layers only. Release 1.1 (commit `8f896e2`) and release 1.0
-(commit `a16ef60`) can each be rebuilt by `make signoff` at their commit. The figures below come
-from the whole sign-off runs with `--record` of the three levels at commit ee4db88, all
-ending `SIGNOFF PASS` (`runs/signoff.csv`, `runs/spares.rst`, `runs/metal.rst`), and from the own
-checks on the same layouts. The release run from a clean checkout is recorded in `runs/release.rst`. Timing is at the slow corner (1.08 V, 125 C) with 5%
-OCV for setup, at the slow and fast corners for hold, on extracted parasitics; the ECO's and the
-metal revision's with Metal2 to Metal5 capacitance raised by 10%. Figures marked "own" come from
-the project's own checks (`doc/own_checks.rst`).
+Release 1.2 is commit `2e53059`. It adds spare cells to the base layers of both databases and a
+third level, the metal revision `valbonne_rng_metal`, which raises the revision field of `ID` to
+0x02 by rewiring spares of the ECO database in the metal layers only. Release 1.1 (commit `8f896e2`)
+and release 1.0 (commit `a16ef60`) can each be rebuilt by `make signoff` at their commit. The
+figures below come from the whole sign-off runs with `--record` of the three levels at commit
+ee4db88, all ending `SIGNOFF PASS` (`runs/signoff.csv`, `runs/spares.rst`, `runs/metal.rst`), and
+from the own checks on the same layouts. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+of 2e53059 rebuilt the same DEFs, SPEFs and netlists, passed the three sign-off runs again with the
+release bars and every own check, and left `git status` empty (`runs/release.rst`). The kit's extra
+DRC rules on the metal revision's GDS give no marker (`runs/drc_full.rst`). Timing is at the slow
+corner (1.08 V, 125 C) with 5% OCV for setup, at the slow and fast corners for hold, on extracted
+parasitics; the ECO's and the metal revision's with Metal2 to Metal5 capacitance raised by 10%.
+Figures marked "own" come from the project's own checks (`doc/own_checks.rst`).
 
 | Target | Limit | Frozen database | ECO database | Metal revision |
 |---|---|---|---|---|
@@ -46,7 +49,7 @@ the project's own checks (`doc/own_checks.rst`).
 | Banned cells of the later kit | none in the ECO database | 8,019 (census in `build/flow/reports/census.rpt`) | 0 (own) | 0 (own) |
 | `ID` | 0x524E4701 in the base layers, 0x524E4702 in the metal revision | 0x524E4701 (bench) | 0x524E4701 (bench) | 0x524E4702 (bench, RTL and netlist) |
 | DRC, LVS, antennas | clean | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations |
-| Kit's extra DRC rules | clean | not run on 1.2 (1.1: 0 markers) | not run on 1.2 (1.1: 0 markers) | not finished at this commit (`make drc-extra`) |
+| Kit's extra DRC rules | clean | not run on 1.2 (1.1: 0 markers) | not run on 1.2 (1.1: 0 markers) | 0 markers in tiling mode, 2 h 19 min (`make drc-extra`, `runs/drc_full.rst`) |
 | Power, bench workload | reported | 51.5 mW | 52.2 mW | 52.2 mW |
 
 ## Status
