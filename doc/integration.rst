@@ -210,12 +210,16 @@ both databases. Every metal revision raises the revision field, so software can 
 apart. The metal revision ``valbonne_rng_metal`` reads ``ID`` as 0x524E4702 and makes no other
 change. Its views are committed in ``views/metal`` and are built as those of the other levels.
 
-A metal-only change is asked for as a patch to the RTL, bench and interface, kept in ``eco/``
-and applied to a copy, and a script on the routed ECO database that rewires existing cells, ties
-and spares (``flow/valbonne_rng/metal.tcl`` is the example). The layout must keep every cell,
-the clock tree, the pins, the outline and TopMetal1 with its vias, which its sign-off
-configuration holds in a ``[frozen]`` table, and its record lists the spares used and the nets
-rewired.
+A chip team asks for a metal-only change by naming the database it taped out, by the SHA-256 of
+its DEF (``runs/eco_def.sha256`` for the ECO database of this release), and by stating the new
+behaviour at the ports and registers against :doc:`interface`. The change is then made as for
+the revision of this release: a patch to the RTL, bench and interface in ``eco/``, applied to a
+copy, and a script on that database that rewires existing cells, ties and spares
+(``flow/valbonne_rng/metal.tcl``). The new level keeps every cell, the clock tree, the pins, the
+outline and TopMetal1 with its vias, which its sign-off configuration holds in a ``[frozen]``
+table, raises the revision field, and comes with its own views, sign-off run and record of the
+spares used and the nets rewired. A change that needs more spares than the groups near its logic
+hold, or a new cell, is not metal-only and needs new base layers.
 
 Power
 -----
