@@ -174,8 +174,23 @@ reports lie within 0.52 um of their window's outline and come from the cut, as b
 earlier start on the GDS of the first metal run, at 16:56, was stopped at 17:13 when that run
 was replaced, and left no result.
 
-Not run on release 1.2: the extra rules on the ECO GDS, which differs from the metal revision's
-only in the five rewired nets and the wires that the router moved for them, and on the frozen
-GDS, which differs in every cell that the ECO resized or added; ``make drc-full``; and the density
-rules.
+The ECO GDS of release 1.2 (DEF sha256 17e38c450efbd41e), the database that the chip takes, ran
+afterwards on an otherwise idle machine, twelve windows at a time and at most 70 million shapes
+in the running windows (``DRC_EXTRA`` given on the command line, the other settings as above),
+from 20:08 to 21:26:
+
+::
+
+   build/eco/final.gds: 2372.64 x 1493.10 um, 6 x 4 windows of 395.44 x 373.28 um with a 50.0 um border, 272 rules
+   12 windows at a time, 1 threads each, tiles of 700.0 um with a 30.0 um border, bound 10800 s
+   valbonne_rng_r2c4              10059694 shapes  exit   0  wall    3033 s  cpu    3021 s  peak    4089 MB
+   every window ran all 272 rules in tiling mode
+   wall 4672 s, processor 45559 s, largest window peak 4089 MB, peak of the running windows together 29016 MB
+   DRC markers 0 in 1 reports
+   48361 markers in 24 window reports, the farthest 0.515 um from its window's outline
+
+It gives no marker either, and the same 48,361 markers of the cut in the windows' own reports.
+
+Not run on release 1.2: the extra rules on the frozen GDS, which differs from the ECO's in every
+cell that the ECO resized or added; ``make drc-full``; and the density rules.
 Sign-off's own DRC run gave 0 markers on each of the three levels.

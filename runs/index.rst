@@ -249,3 +249,11 @@ with ideal clocks.
      - not routed here
      - 0, in 2 h 19 min
      - metal DEF 7e49c048
+   * - ``drc_full.rst``, extra rules on the ECO database of 1.2
+     - kit's extra rules in tiling mode on the ECO GDS, twelve windows at a time
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - 0, in 1 h 18 min
+     - ECO DEF 17e38c45

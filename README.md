@@ -23,10 +23,11 @@ ee4db88, all ending `SIGNOFF PASS` (`runs/signoff.csv`, `runs/spares.rst`, `runs
 from the own checks on the same layouts. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
 of 2e53059 rebuilt the same DEFs, SPEFs and netlists, passed the three sign-off runs again with the
 release bars and every own check, and left `git status` empty (`runs/release.rst`). The kit's extra
-DRC rules on the metal revision's GDS give no marker (`runs/drc_full.rst`). Timing is at the slow
-corner (1.08 V, 125 C) with 5% OCV for setup, at the slow and fast corners for hold, on extracted
-parasitics; the ECO's and the metal revision's with Metal2 to Metal5 capacitance raised by 10%.
-Figures marked "own" come from the project's own checks (`doc/own_checks.rst`).
+DRC rules on the GDS of the ECO database and of the metal revision give no marker
+(`runs/drc_full.rst`). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV for setup, at the
+slow and fast corners for hold, on extracted parasitics; the ECO's and the metal revision's with
+Metal2 to Metal5 capacitance raised by 10%. Figures marked "own" come from the project's own checks
+(`doc/own_checks.rst`).
 
 | Target | Limit | Frozen database | ECO database | Metal revision |
 |---|---|---|---|---|
@@ -49,7 +50,7 @@ Figures marked "own" come from the project's own checks (`doc/own_checks.rst`).
 | Banned cells of the later kit | none in the ECO database | 8,019 (census in `build/flow/reports/census.rpt`) | 0 (own) | 0 (own) |
 | `ID` | 0x524E4701 in the base layers, 0x524E4702 in the metal revision | 0x524E4701 (bench) | 0x524E4701 (bench) | 0x524E4702 (bench, RTL and netlist) |
 | DRC, LVS, antennas | clean | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations |
-| Kit's extra DRC rules | clean | not run on 1.2 (1.1: 0 markers) | not run on 1.2 (1.1: 0 markers) | 0 markers in tiling mode, 2 h 19 min (`make drc-extra`, `runs/drc_full.rst`) |
+| Kit's extra DRC rules | clean | not run on 1.2 (1.1: 0 markers) | 0 markers in tiling mode, 1 h 18 min | 0 markers in tiling mode, 2 h 19 min (`make drc-extra`, `runs/drc_full.rst`) |
 | Power, bench workload | reported | 51.5 mW | 52.2 mW | 52.2 mW |
 
 ## Status
@@ -94,8 +95,7 @@ Open:
 - The kit's whole DRC deck without density rules (`make drc-full`, `runs/drc_full.rst`) was last
   run on the release 1.0 frozen GDS (4,608 `metal1_pin_Offgrid` markers, all inside the kit's 1P
   SRAM layouts); sign-off's own DRC run gave 0 markers on all three levels of 1.2. The extra rules
-  were run on the metal revision of 1.2 only (the base layers of the frozen and ECO GDS of 1.2 are
-  not covered by that run).
+  were run on the ECO and metal GDS of 1.2, not on its frozen GDS.
 - The density rules belong to the filled chip and were not run on the block, which has no metal
   fill.
 - One mutant survives (`u_ch1.in_epoch` not reset); `tb/README.rst` shows why no test at the
