@@ -98,3 +98,13 @@ max = 16000
 figure = "die_area_um2"
 min = 3530000
 max = 3555000
+
+# power on the bench workload, the whole run in functional mode at the typical corner: release
+# 1.2 read 51.5 mW (frozen) and 52.2 mW (ECO and metal revision); about 15% lower at every level
+[[goal]]
+figure = "power_mw"
+max = 44.0
+
+[power]
+mode = "func"
+workload = "test=workload"
