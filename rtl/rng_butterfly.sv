@@ -99,19 +99,22 @@ module rng_butterfly #(
   assign digits_re = booth_digits(w_re);
   assign digits_im = booth_digits(w_im);
 
+  // operands are held while a stage is empty, so the multiplier and adders see no new data
   always_ff @(posedge clk) begin
-    forward_3 <= mode == MODE_FORWARD;
-    multiply_3 <= mode == MODE_MULTIPLY;
-    a_re_3 <= a_re;
-    a_im_3 <= a_im;
-    b_re_3 <= b_re;
-    b_im_3 <= b_im;
-    one_re_3 <= digits_re[0];
-    two_re_3 <= digits_re[1];
-    negative_re_3 <= digits_re[2];
-    one_im_3 <= digits_im[0];
-    two_im_3 <= digits_im[1];
-    negative_im_3 <= digits_im[2] ^ {DIGITS{mode != MODE_MULTIPLY}};
+    if (valid) begin
+      forward_3 <= mode == MODE_FORWARD;
+      multiply_3 <= mode == MODE_MULTIPLY;
+      a_re_3 <= a_re;
+      a_im_3 <= a_im;
+      b_re_3 <= b_re;
+      b_im_3 <= b_im;
+      one_re_3 <= digits_re[0];
+      two_re_3 <= digits_re[1];
+      negative_re_3 <= digits_re[2];
+      one_im_3 <= digits_im[0];
+      two_im_3 <= digits_im[1];
+      negative_im_3 <= digits_im[2] ^ {DIGITS{mode != MODE_MULTIPLY}};
+    end
   end
 
   // partial products and compression, where bi wi is subtracted from the real part except in
@@ -175,14 +178,16 @@ module rng_butterfly #(
   logic [P-1:0] imag_carry_4;
 
   always_ff @(posedge clk) begin
-    forward_4 <= forward_3;
-    multiply_4 <= multiply_3;
-    a_re_4 <= a_re_3;
-    a_im_4 <= a_im_3;
-    real_sum_4 <= real_sum;
-    real_carry_4 <= real_carry;
-    imag_sum_4 <= imag_sum;
-    imag_carry_4 <= imag_carry;
+    if (valid_3) begin
+      forward_4 <= forward_3;
+      multiply_4 <= multiply_3;
+      a_re_4 <= a_re_3;
+      a_im_4 <= a_im_3;
+      real_sum_4 <= real_sum;
+      real_carry_4 <= real_carry;
+      imag_sum_4 <= imag_sum;
+      imag_carry_4 <= imag_carry;
+    end
   end
 
   // carry-propagate adds, rounded by w-1 bits for the butterfly and w-3 for the multiply pass
@@ -204,12 +209,14 @@ module rng_butterfly #(
   assign imag_product = imag_sum_4 + imag_carry_4;
 
   always_ff @(posedge clk) begin
-    forward_5 <= forward_4;
-    multiply_5 <= multiply_4;
-    a_re_5 <= {a_re_4[W-1], a_re_4} + (W+1)'(forward_4);
-    a_im_5 <= {a_im_4[W-1], a_im_4} + (W+1)'(forward_4);
-    product_re_5 <= real_product[2*W-1:W-3];
-    product_im_5 <= imag_product[2*W-1:W-3];
+    if (valid_4) begin
+      forward_5 <= forward_4;
+      multiply_5 <= multiply_4;
+      a_re_5 <= {a_re_4[W-1], a_re_4} + (W+1)'(forward_4);
+      a_im_5 <= {a_im_4[W-1], a_im_4} + (W+1)'(forward_4);
+      product_re_5 <= real_product[2*W-1:W-3];
+      product_im_5 <= imag_product[2*W-1:W-3];
+    end
   end
 
   assign u_re_5 = product_re_5[W+2:2];
@@ -279,10 +286,12 @@ module rng_butterfly #(
   end
 
   always_ff @(posedge clk) begin
-    x0_re <= next_x0_re[W-1:0];
-    x0_im <= next_x0_im[W-1:0];
-    x1_re <= next_x1_re[W-1:0];
-    x1_im <= next_x1_im[W-1:0];
+    if (valid_5) begin
+      x0_re <= next_x0_re[W-1:0];
+      x0_im <= next_x0_im[W-1:0];
+      x1_re <= next_x1_re[W-1:0];
+      x1_im <= next_x1_im[W-1:0];
+    end
   end
 
   // result check pipeline, reset because the search clock may start after the reset ends

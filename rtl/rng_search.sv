@@ -58,6 +58,7 @@ module rng_search #(
   state_t      state;
   logic        channel;
   logic [2:0]  component;
+  logic [2:0]  pass_number;
   logic [3:0]  stage;
   logic [10:0] count;
   logic        draining;
@@ -90,15 +91,15 @@ module rng_search #(
   logic       load_single;
   logic [7:0] load_bin;
   logic [7:0] load_next;
-  logic [9:0] low_mask;
-  logic [9:0] butterfly_top;
+  logic [9:0] read_top;
+  logic [9:0] write_top;
   logic       source_b;
 
   assign issue = !draining && (state == SCAN || state == LOAD || state == FORWARD
                                || state == MULTIPLY || state == INVERSE || state == PEAK);
   assign load_single = count < 11'(bin_count);
   assign load_next = load_bin + (load_single ? 8'd1 : 8'd2);
-  assign low_mask = (10'd1 << stage) - 10'd1;
+  assign stage = {pass_number, 1'b0};
 
   // the datapath reads these flags a cycle behind the state, which is safe because every pass
   // starts and ends with an empty pipeline
@@ -118,7 +119,8 @@ module rng_search #(
       pass_multiply <= 1'b0;
       pass_peak <= 1'b0;
       source_b <= 1'b0;
-      butterfly_top <= 10'd0;
+      read_top <= 10'd0;
+      write_top <= 10'd0;
     end else begin
       pass_scan <= state == SCAN;
       pass_load <= state == LOAD;
@@ -126,8 +128,9 @@ module rng_search #(
       pass_inverse <= state == INVERSE;
       pass_multiply <= state == MULTIPLY;
       pass_peak <= state == PEAK;
-      source_b <= (state == FORWARD && stage[0]) || (state == INVERSE && !stage[0]) || state == PEAK;
-      butterfly_top <= 10'd1 << stage;
+      source_b <= ((state == FORWARD || state == INVERSE) && pass_number[0]) || state == MULTIPLY || state == PEAK;
+      read_top <= 10'd1 << stage;
+      write_top <= 10'd2 << stage;
     end
   end
 
@@ -136,7 +139,7 @@ module rng_search #(
       SCAN, PEAK: last = count == 11'(bin_count) - 11'd1;
       LOAD: last = count == 11'd1022;
       MULTIPLY: last = count == 11'd1025;
-      default: last = count[8:0] == 9'd511;
+      default: last = count == 11'd1027;
     endcase
   end
 
@@ -145,7 +148,7 @@ module rng_search #(
       state <= IDLE;
       channel <= 1'b0;
       component <= 3'd5;
-      stage <= 4'd0;
+      pass_number <= 3'd0;
       count <= 11'd0;
       draining <= 1'b0;
       load_bin <= 8'd0;
@@ -186,10 +189,10 @@ module rng_search #(
           if (draining && !pipe_busy) begin
             count <= 11'd0;
             draining <= 1'b0;
-            if ((state == FORWARD || state == INVERSE) && stage != 4'd9) begin
-              stage <= stage + 4'd1;
+            if ((state == FORWARD || state == INVERSE) && pass_number != 3'd4) begin
+              pass_number <= pass_number + 3'd1;
             end else begin
-              stage <= 4'd0;
+              pass_number <= 3'd0;
               case (state)
                 LOAD: state <= FORWARD;
                 FORWARD: state <= MULTIPLY;
@@ -318,8 +321,42 @@ module rng_search #(
   assign load_position = bitrev(load_index[4]);
   assign load_pair_position = bitrev(load_index[4] | 10'd1);
 
+  // groups of four points
+  // A transform pass takes stages s and s + 1 on the points i, i + 2^s, i + 2^(s+1) and
+  // i + 2^s + 2^(s+1). Slots 0 and 1 of a group's four cycles read two pairs and run stage s,
+  // slots 2 and 3 run stage s + 1 of the previous group from the held results. The group number's
+  // high bits give i mod 2^s, so consecutive groups share their twiddle factors.
+  logic       transform;
+  logic [1:0] slot;
+  logic [7:0] group;
+  logic [7:0] group_fast;
+  logic [7:0] group_slow;
+  logic       group_valid;
+  logic       second_valid;
+  logic       factor_new;
+  logic [9:0] group_first;
+  logic [9:0] previous_first;
+
+  assign transform = state == FORWARD || state == INVERSE;
+  assign slot = count[1:0];
+  assign group = count[9:2];
+  assign group_fast = group & (8'hFF >> stage);
+  assign group_slow = group >> (4'd8 - stage);
+  assign group_valid = !count[10];
+  assign second_valid = count[10:2] != 9'd0;
+  assign factor_new = group_fast == 8'd0;
+  assign group_first = (10'(group_fast) << (stage + 4'd2)) | 10'(group_slow);
+
+  always_ff @(posedge clk) begin
+    if (transform && slot == 2'd3) begin
+      previous_first <= group_first;
+    end
+  end
+
   // spectrum read side
   logic       issue_valid;
+  logic       issue_read;
+  logic       issue_second;
   logic [9:0] issue_index;
   logic       issue_phase;
   logic [9:0] negated_index;
@@ -330,18 +367,29 @@ module rng_search #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
+      issue_read <= 1'b0;
     end else begin
-      issue_valid <= issue && (state == FORWARD || state == INVERSE || state == MULTIPLY || state == PEAK);
+      issue_valid <= issue && (state == MULTIPLY || state == PEAK
+                               || (transform && (slot[1] ? second_valid : group_valid)));
+      issue_read <= issue && (state == MULTIPLY || state == PEAK || (transform && !slot[1] && group_valid));
     end
   end
 
   always_ff @(posedge clk) begin
     case (state)
       MULTIPLY: issue_index <= count[10:1];
-      FORWARD, INVERSE: issue_index <= ((10'(count[8:0]) & ~low_mask) << 1) | (10'(count[8:0]) & low_mask);
+      FORWARD, INVERSE: begin
+        case (slot)
+          2'd0: issue_index <= group_first;
+          2'd1: issue_index <= group_first | (10'd2 << stage);
+          2'd2: issue_index <= previous_first;
+          default: issue_index <= previous_first | (10'd1 << stage);
+        endcase
+      end
       default: issue_index <= count[9:0];
     endcase
     issue_phase <= count[0];
+    issue_second <= slot[1];
   end
 
   assign negated_index = -issue_index;
@@ -351,7 +399,7 @@ module rng_search #(
     read_second = 10'd0;
     if (pass_transform) begin
       read_first = issue_index;
-      read_second = issue_index | butterfly_top;
+      read_second = issue_index | read_top;
       read_both = 1'b1;
     end else if (pass_multiply && issue_phase) begin
       read_first = negated_index;
@@ -371,8 +419,10 @@ module rng_search #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= 4'd0;
+      read_done <= 4'd0;
     end else begin
-      read_enable <= !issue_valid ? 4'd0 : (source_b ? {read_banks, 2'b00} : {2'b00, read_banks});
+      read_done <= read_enable;
+      read_enable <= !issue_read ? 4'd0 : (source_b ? {read_banks, 2'b00} : {2'b00, read_banks});
     end
   end
 
@@ -386,6 +436,7 @@ module rng_search #(
   logic [6:0] meta_valid;
   logic [9:0] meta_index [7];
   logic [6:0] meta_phase;
+  logic [6:0] meta_second;
   logic [2:0] meta_swap;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -399,6 +450,7 @@ module rng_search #(
   always_ff @(posedge clk) begin
     meta_index[0] <= issue_index;
     meta_phase <= {meta_phase[5:0], issue_phase};
+    meta_second <= {meta_second[5:0], issue_second};
     meta_swap <= {meta_swap[1:0], ^read_first};
     for (int delay = 1; delay < 7; delay++) begin
       meta_index[delay] <= meta_index[delay-1];
@@ -419,9 +471,11 @@ module rng_search #(
   logic [63:0]    spectrum_din [4];
   logic [63:0]    spectrum_dout [4];
   logic [2*W-1:0] capture [4];
+  logic [3:0]     read_done;
 
-  // wen and ren come from the other direction's register so that every macro input sits behind
-  // a gate or mux, because the pins need long hold
+  // wen and ren pass a gate with the other direction's register, so that every macro input sits
+  // behind a gate or mux because the pins need long hold, and both stay low in an idle cycle,
+  // which the macro otherwise charges as an access attempt
   for (genvar macro = 0; macro < 4; macro++) begin : g_spectrum
     localparam bit BANK = 1'(macro % 2);
     logic [8:0] read_address;
@@ -430,13 +484,15 @@ module rng_search #(
     assign read_address = (read_swap ^ BANK) ? read_word1 : read_word0;
     assign write_address = (write_swap ^ BANK) ? write_word1 : write_word0;
     assign spectrum_men[macro] = read_enable[macro] | write_enable[macro];
-    assign spectrum_wen[macro] = !read_enable[macro];
-    assign spectrum_ren[macro] = !write_enable[macro];
+    assign spectrum_wen[macro] = write_enable[macro] && !read_enable[macro];
+    assign spectrum_ren[macro] = read_enable[macro] && !write_enable[macro];
     assign spectrum_addr[macro] = read_enable[macro] ? read_address : write_address;
     assign spectrum_din[macro] = 64'((write_swap ^ BANK) ? write_x1 : write_x0);
 
     always_ff @(posedge clk) begin
-      capture[macro] <= spectrum_dout[macro][2*W-1:0];
+      if (read_done[macro]) begin
+        capture[macro] <= spectrum_dout[macro][2*W-1:0];
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -557,21 +613,109 @@ module rng_search #(
   logic [W-1:0] x1_re;
   logic [W-1:0] x1_im;
 
+  // Each factor is read once for a run of groups and held by its role: stage s at slot 0, and
+  // the two factors of stage s + 1 at slots 2 and 3, four cycles ahead of their butterflies.
+  logic       twiddle_read;
+  logic [1:0] twiddle_role;
+  logic [8:0] twiddle_index;
+  logic [3:0] twiddle_pending;
+  logic [1:0] twiddle_pending_role [4];
+  logic       twiddle_fresh;
+  logic [31:0] w_first;
+  logic [31:0] w_second0;
+  logic [31:0] w_second1;
+  logic [15:0] w_select_re;
+  logic [15:0] w_select_im;
+
+  assign twiddle_read = issue && transform && group_valid && slot != 2'd1 && factor_new;
+  assign twiddle_role = slot;
+
+  always_comb begin
+    case (slot)
+      2'd0: twiddle_index = 9'(group_slow) << (4'd9 - stage);
+      2'd2: twiddle_index = 9'(group_slow) << (4'd8 - stage);
+      default: twiddle_index = (9'(group_slow) << (4'd8 - stage)) | 9'h100;
+    endcase
+  end
+
   rng_twiddle u_twiddle (
     .clk(clk),
     .rst_n(rst_n),
     .tw_we(tw_we),
     .tw_addr(tw_addr),
     .tw_data(tw_data),
-    .read_en(issue && (state == FORWARD || state == INVERSE)),
-    .index(9'((count[8:0] & low_mask[8:0]) << (4'd9 - stage))),
+    .read_en(twiddle_read),
+    .index(twiddle_index),
     .conj(state == INVERSE),
     .w_re(twiddle_re),
     .w_im(twiddle_im)
   );
 
-  assign a_re = point0[W-1:0];
-  assign a_im = point0[2*W-1:W];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      twiddle_pending <= 4'd0;
+    end else begin
+      twiddle_pending <= {twiddle_pending[2:0], twiddle_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    twiddle_pending_role[0] <= twiddle_role;
+    for (int delay = 1; delay < 4; delay++) begin
+      twiddle_pending_role[delay] <= twiddle_pending_role[delay-1];
+    end
+  end
+
+  assign twiddle_fresh = twiddle_pending[3] && twiddle_pending_role[3] == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (twiddle_pending[3]) begin
+      case (twiddle_pending_role[3])
+        2'd0: w_first <= {twiddle_im, twiddle_re};
+        2'd2: w_second0 <= {twiddle_im, twiddle_re};
+        default: w_second1 <= {twiddle_im, twiddle_re};
+      endcase
+    end
+  end
+
+  // results of stage s, held for stage s + 1
+  logic [2*W-1:0] held_a0;
+  logic [2*W-1:0] held_a1;
+  logic [2*W-1:0] held_b0;
+  logic [2*W-1:0] held_b1;
+  logic           second_stage;
+
+  assign second_stage = pass_transform && meta_second[2];
+
+  always_ff @(posedge clk) begin
+    if (pass_transform && meta_valid[6] && !meta_second[6]) begin
+      if (!meta_phase[6]) begin
+        held_a0 <= {x0_im, x0_re};
+        held_a1 <= {x1_im, x1_re};
+      end else begin
+        held_b0 <= {x0_im, x0_re};
+        held_b1 <= {x1_im, x1_re};
+      end
+    end
+  end
+
+  always_comb begin
+    if (second_stage) begin
+      {w_select_im, w_select_re} = meta_phase[2] ? w_second1 : w_second0;
+    end else if (twiddle_fresh) begin
+      {w_select_im, w_select_re} = {twiddle_im, twiddle_re};
+    end else begin
+      {w_select_im, w_select_re} = w_first;
+    end
+  end
+
+  always_comb begin
+    if (second_stage) begin
+      {a_im, a_re} = meta_phase[2] ? held_a1 : held_a0;
+    end else begin
+      {a_im, a_re} = point0;
+    end
+  end
 
   always_comb begin
     if (pass_multiply) begin
@@ -582,12 +726,15 @@ module rng_search #(
       w_re = f_re_sum[W:1];
       w_im = f_im_sum[W:1];
     end else begin
-      butterfly_valid = meta_valid[2];
+      butterfly_valid = meta_valid[2] && pass_transform;
       butterfly_mode = pass_inverse ? MODE_INVERSE : MODE_FORWARD;
-      b_re = point1[W-1:0];
-      b_im = point1[2*W-1:W];
-      w_re = W'(twiddle_re) << (W - 16);
-      w_im = W'(twiddle_im) << (W - 16);
+      if (second_stage) begin
+        {b_im, b_re} = meta_phase[2] ? held_b1 : held_b0;
+      end else begin
+        {b_im, b_re} = point1;
+      end
+      w_re = W'(w_select_re) << (W - 16);
+      w_im = W'(w_select_im) << (W - 16);
     end
   end
 
@@ -624,7 +771,7 @@ module rng_search #(
   logic [1:0] product_banks;
 
   assign spectrum_index = meta_index[6];
-  assign spectrum_pair = spectrum_index | butterfly_top;
+  assign spectrum_pair = spectrum_index | write_top;
   assign product_first = bitrev(product_index);
   assign product_second = bitrev(-product_index);
   assign product_self = product_index[8:0] == 9'd0;
@@ -653,13 +800,13 @@ module rng_search #(
       write_pending <= 1'b0;
       if (pass_load && load_valid[4]) begin
         write_enable <= {2'b00, load_pair[4] ? 2'b11 : (^load_position ? 2'b10 : 2'b01)};
-      end else if (pass_transform && meta_valid[6]) begin
+      end else if (pass_transform && meta_valid[6] && meta_second[6]) begin
         write_enable <= source_b ? 4'b0011 : 4'b1100;
       end else if (product_valid) begin
-        write_enable <= {product_banks, 2'b00};
+        write_enable <= {2'b00, product_banks};
         write_pending <= !product_self && (^product_first == ^product_second);
       end else if (write_pending) begin
-        write_enable <= {^product_second_held ? 2'b10 : 2'b01, 2'b00};
+        write_enable <= {2'b00, ^product_second_held ? 2'b10 : 2'b01};
       end
     end
   end
@@ -682,7 +829,7 @@ module rng_search #(
       end else begin
         write_swap <= !(^product_second_held);
       end
-    end else begin
+    end else if (meta_valid[6] && meta_second[6]) begin
       write_word0 <= spectrum_index[9:1];
       write_word1 <= spectrum_pair[9:1];
       write_swap <= ^spectrum_index;
