@@ -60,6 +60,7 @@ module rng_fold (
   logic [8:0]  bank_write_addr [2];
   logic [31:0] bank_write_data [2];
   logic [31:0] bank_read_data [2];
+  logic [1:0]  bank_read_done;
 
   // clear on arm, both banks through port A
   assign clear_last = clearing && clear_addr == 9'(LAST_ADDR0 > LAST_ADDR1 ? LAST_ADDR0 : LAST_ADDR1);
@@ -159,10 +160,19 @@ module rng_fold (
     .read_data    (bank_read_data[1])
   );
 
-  // read capture beside the DOUT pins
+  // read capture beside the DOUT pins, loaded only after a read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bank_read_done <= 2'b00;
+    else
+      bank_read_done <= {bank_read_enable[1], bank_read_enable[0]};
+  end
+
   always_ff @(posedge clk) begin
-    fold_rdata0 <= bank_read_data[0];
-    fold_rdata1 <= bank_read_data[1];
+    if (bank_read_done[0])
+      fold_rdata0 <= bank_read_data[0];
+    if (bank_read_done[1])
+      fold_rdata1 <= bank_read_data[1];
   end
 
 endmodule

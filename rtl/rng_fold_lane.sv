@@ -23,6 +23,8 @@ module rng_fold_lane #(
   logic [9:0]  sample_held;
   logic [9:0]  sample_add;
   logic [3:1]  started;
+  logic        update;
+  logic        active;
   logic [3:1]  reading;
   logic [8:0]  pending_addr [3:1];
   logic [2:1]  forward;
@@ -47,12 +49,12 @@ module rng_fold_lane #(
       reading <= '0;
     end else begin
       started <= {started[2:1], start};
-      reading <= {reading[2:1], read_enable};
+      reading <= {reading[2:1], update};
     end
   end
 
-  // slots 0, 1, 2 read at edges 2, 3, 4
-  assign read_enable = |started;
+  // slots 0, 1, 2 update at edges 2, 3, 4
+  assign update = |started;
 
   always_comb begin
     if (started[1])
@@ -65,14 +67,21 @@ module rng_fold_lane #(
 
   // A slot read at the edge that writes the same bin gets undefined data from the
   // macro. That happens only when the previous sample came exactly three edges
-  // earlier, and the sum being written is then used instead.
-  assign collision = read_enable && write_enable && read_addr == write_addr;
+  // earlier, and the sum being written is then used instead, so the read is skipped.
+  // The update is still written at read + 3, to keep every landing by edge 8.
+  assign collision = update && write_enable && read_addr == write_addr;
+  assign read_enable = update && !collision;
+
+  // the pipeline is held while no update is in flight
+  assign active = |started || |reading;
 
   always_ff @(posedge clk) begin
-    pending_addr[1] <= read_addr;
-    pending_addr[2] <= pending_addr[1];
-    pending_addr[3] <= pending_addr[2];
-    forward <= {forward[1], collision};
+    if (active) begin
+      pending_addr[1] <= read_addr;
+      pending_addr[2] <= pending_addr[1];
+      pending_addr[3] <= pending_addr[2];
+      forward <= {forward[1], collision};
+    end
     if (started[2])
       sample_add <= sample_held;
   end
@@ -81,9 +90,11 @@ module rng_fold_lane #(
   assign addend = forward[2] ? sum_delayed[1] : read_data;
 
   always_ff @(posedge clk) begin
-    sum <= addend + {{22{sample_add[9]}}, sample_add};
-    sum_delayed[0] <= sum;
-    sum_delayed[1] <= sum_delayed[0];
+    if (active) begin
+      sum <= addend + {{22{sample_add[9]}}, sample_add};
+      sum_delayed[0] <= sum;
+      sum_delayed[1] <= sum_delayed[0];
+    end
   end
 
   // read + 3: write back through port A
