@@ -213,3 +213,4 @@ include eco.mk
 include metal.mk
 include handoff.mk
 include checks.mk
+include power.mk
