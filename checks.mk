@@ -6,7 +6,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci model-tests unit-tests vectors-check bench-bad function-checks equivalence-placed early
 
 # the landing checks, in the order of their cost
-ci: model-tests unit-tests vectors-check bench-bad kit-update-bad check-views-bad function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad drc-extra-bad power-breakdown-bad equivalence-placed early
+ci: model-tests unit-tests vectors-check bench-bad kit-update-bad check-views-bad function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad drc-extra-bad power-breakdown-bad router-report-bad equivalence-placed early
 
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -140,3 +140,11 @@ signoff-metal: signoff-eco
 	$(MAKE) handoff check-views HANDOFF_NAME=metal
 	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) metal-record-compare own-checks-metal own-checks-metal-bad
+
+# A stage summary takes its router markers from the report of its own detailed_route run, and a
+# missing report stops it.
+.PHONY: router-report-bad
+router-report-bad:
+	mkdir -p build/router_report
+	rm -f build/router_report/missing_drc.rpt
+	BUILD=build/router_report tclsh tests/cases/router_report/check.tcl

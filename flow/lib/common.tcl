@@ -375,3 +375,15 @@ proc flow_timing_line {label corners} {
   }
   return $text
 }
+
+# Markers that a detailed_route run wrote to its -output_drc report. The router writes the file
+# even when it finds nothing, so a missing report means that the run did not happen or failed.
+proc flow_router_violations {report} {
+  if {![file exists $report]} {
+    error "router report $report is missing"
+  }
+  set input [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $input]]
+  close $input
+  return $count
+}

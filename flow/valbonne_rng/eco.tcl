@@ -278,7 +278,7 @@ proc clear_wires {} {
 
 # The router mends antennas of the nets it routes by jumpers and diodes, and its diodes are listed.
 proc route_changed_nets {} {
-  file delete $::reports/eco_drc.rpt
+  file delete -force $::reports/eco_drc.rpt
   set before [cell_state]
   detailed_route -bottom_routing_layer $::route(bottom_layer) -top_routing_layer $::route(top_layer) \
     -output_drc $::reports/eco_drc.rpt
@@ -484,12 +484,7 @@ dict for {name wire} [clock_wires] {
 }
 append summary [format "clock nets rerouted %d of %d, trunk and branch nets rerouted %d %s\n" [llength $rerouted] \
   [dict size $frozen_clock_wires] [llength $kept_rerouted] $kept_rerouted]
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set input [open $reports/eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $input]]
-  close $input
-}
+set violations [flow_router_violations $reports/eco_drc.rpt]
 append summary "rounds $rounds, router violations $violations, antenna nets $antenna_nets\n"
 append summary [banned_line final]
 puts $summary

@@ -42,14 +42,17 @@ proc logic_cells {} {
 # Hold is repaired once more on the extracted wires, where the clock reaches the port registers
 # later than the estimates of the routes said. The new cells are routed incrementally.
 set before [logic_cells]
+set drc_report $reports/route_drc.rpt
 if {[hold_slack] < $::route(final_hold_margin)} {
   remove_fillers
   global_route -start_incremental
   repair_timing -hold -hold_margin $::route(final_hold_margin)
   detailed_placement
   global_route -end_incremental
+  set drc_report $reports/final_drc.rpt
+  file delete -force $drc_report
   detailed_route -bottom_routing_layer $::route(bottom_layer) -top_routing_layer $::route(top_layer) \
-    -output_drc $reports/final_drc.rpt
+    -output_drc $drc_report
   filler_placement $::route(fill_cells)
   global_connect
   check_placement -verbose
@@ -90,12 +93,7 @@ set reach [expr {$::floorplan(halo_pin_edge) + $::clock(leaf_gap)}]
 append summary [flow_clock_summary [flow_registers $::clock(gate_masters)] [flow_sram_clock_pins $::clock(sram_pins)] \
   $::clock(neighbour_radius) $reach]
 
-set violations 0
-if {[file exists $reports/final_drc.rpt]} {
-  set input [open $reports/final_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $input]]
-  close $input
-}
+set violations [flow_router_violations $drc_report]
 set hold_total 0
 set hold_area 0.0
 set cell_area 0.0

@@ -215,6 +215,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+file delete -force $reports/metal_drc.rpt
 detailed_route -bottom_routing_layer $::route(bottom_layer) -top_routing_layer $::route(top_layer) \
   -output_drc $reports/metal_drc.rpt
 
@@ -262,6 +263,7 @@ for {set round 0} {$round < $::metal(antenna_rounds)} {incr round} {
     }
   }
   global_route -end_incremental
+  file delete -force $reports/metal_drc.rpt
   detailed_route -bottom_routing_layer $::route(bottom_layer) -top_routing_layer $::route(top_layer) \
     -output_drc $reports/metal_drc.rpt
 }
@@ -352,12 +354,7 @@ append summary [flow_timing_line metal $::route(corners)]
 set revised_path [find_timing_paths -through [get_pins [flow_pin_name [$spare_nand findITerm Y]]] -path_delay max]
 append summary [format "worst path through the revision, slow corner: slack %.3f ns\n" \
   [get_property [lindex $revised_path 0] slack]]
-set violations 0
-if {[file exists $reports/metal_drc.rpt]} {
-  set input [open $reports/metal_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $input]]
-  close $input
-}
+set violations [flow_router_violations $reports/metal_drc.rpt]
 append summary "router violations $violations\n"
 append summary [flow_clock_summary [flow_registers $::clock(gate_masters)] [flow_sram_clock_pins $::clock(sram_pins)] \
   $::clock(neighbour_radius) [expr {$::floorplan(halo_pin_edge) + $::clock(leaf_gap)}]]

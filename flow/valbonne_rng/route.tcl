@@ -35,6 +35,7 @@ global_connect
 check_placement -verbose
 
 # detailed route
+file delete -force $reports/route_drc.rpt
 detailed_route -bottom_routing_layer $::route(bottom_layer) -top_routing_layer $::route(top_layer) \
   -output_drc $reports/route_drc.rpt
 set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
@@ -50,12 +51,7 @@ foreach corner $::route(corners) {
 }
 append summary [flow_timing_line extracted $::route(corners)]
 
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-  set input [open $reports/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $input]]
-  close $input
-}
+set violations [flow_router_violations $reports/route_drc.rpt]
 set fill 0
 set diodes 0
 foreach inst [$block getInsts] {
