@@ -120,8 +120,9 @@ foreach iterm [$enable_mux getITerms] {
 if {$value_pin eq ""} {
   error "$::metal(value_net) does not feed the load enable of [$register getName]"
 }
-if {![string match sg13g2_nand2_* [[[[driver_of $decode_net] getInst] getMaster] getName]]} {
-  error "$::metal(decode_net) is not driven by a two-input NAND"
+set decode_master [[[[driver_of $decode_net] getInst] getMaster] getName]
+if {![string match $::metal(decode_cell) $decode_master]} {
+  error "$::metal(decode_net) is driven by $decode_master, not $::metal(decode_cell)"
 }
 
 # the one NAND input in the cleared register's read mux that takes the decode
@@ -135,8 +136,8 @@ foreach iterm [$decode_net getITerms] {
     set cleared_pin $iterm
   }
 }
-if {$cleared_pin eq "" || ![string match sg13g2_nand* [[[$cleared_pin getInst] getMaster] getName]]} {
-  error "$::metal(decode_net) does not enter the read mux of $::metal(cleared_register) at a NAND"
+if {$cleared_pin eq "" || ![string match $::metal(cleared_cell) [[[$cleared_pin getInst] getMaster] getName]]} {
+  error "$::metal(decode_net) does not enter the read mux of $::metal(cleared_register) at $::metal(cleared_cell)"
 }
 
 # spares: the group nearest to the load enable that still has both kinds free
@@ -158,21 +159,21 @@ foreach inst [$block getInsts] {
   if {![regexp "^$::spares(prefix)(\\d+)_$::metal(inverter)\$" [$inst getName] -> group]} {
     continue
   }
-  set nand [$block findInst $::spares(prefix)${group}_$::metal(nand)]
-  if {$nand eq "NULL" || ![spare_free $inst] || ![spare_free $nand]} {
+  set gate [$block findInst $::spares(prefix)${group}_$::metal(gate)]
+  if {$gate eq "NULL" || ![spare_free $inst] || ![spare_free $gate]} {
     continue
   }
   lassign [flow_centre $inst] x y
   set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
   if {$best eq "" || $distance < [lindex $best 0]} {
-    set best [list $distance $group $inst $nand]
+    set best [list $distance $group $inst $gate]
   }
 }
 if {$best eq ""} {
-  error "no spare group has a free $::metal(inverter) and $::metal(nand)"
+  error "no spare group has a free $::metal(inverter) and $::metal(gate)"
 }
-lassign $best distance group spare_inverter spare_nand
-set used [list [$spare_inverter getName] [$spare_nand getName]]
+lassign $best distance group spare_inverter spare_gate
+set used [list [$spare_inverter getName] [$spare_gate getName]]
 
 # nets whose pins change
 set touched {}
@@ -184,7 +185,7 @@ global_route -start_incremental
 
 # rewiring: the spares leave their ties, the load enable of bit 1 takes the new value, and the
 # read mux of bit 0 takes the tie in place of the decode
-foreach spare [list $spare_inverter $spare_nand] {
+foreach spare [list $spare_inverter $spare_gate] {
   foreach iterm [$spare getITerms] {
     if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
       touch [$iterm getNet]
@@ -192,13 +193,25 @@ foreach spare [list $spare_inverter $spare_nand] {
     }
   }
 }
+# value | decode is NAND2(INV(value), decode_n) for a decode that is low at address 0, and
+# INV(NOR2(value, decode)) for one that is high there
 set inverted_net [odb::dbNet_create $block $::metal(net_prefix)_value_n]
 set revised_net [odb::dbNet_create $block $::metal(net_prefix)_value]
-[$spare_inverter findITerm A] connect $value_net
-[$spare_inverter findITerm Y] connect $inverted_net
-[$spare_nand findITerm A] connect $inverted_net
-[$spare_nand findITerm B] connect $decode_net
-[$spare_nand findITerm Y] connect $revised_net
+if {$::metal(decode_low)} {
+  [$spare_inverter findITerm A] connect $value_net
+  [$spare_inverter findITerm Y] connect $inverted_net
+  [$spare_gate findITerm A] connect $inverted_net
+  [$spare_gate findITerm B] connect $decode_net
+  [$spare_gate findITerm Y] connect $revised_net
+  set revision_output $spare_gate
+} else {
+  [$spare_gate findITerm A] connect $value_net
+  [$spare_gate findITerm B] connect $decode_net
+  [$spare_gate findITerm Y] connect $inverted_net
+  [$spare_inverter findITerm A] connect $inverted_net
+  [$spare_inverter findITerm Y] connect $revised_net
+  set revision_output $spare_inverter
+}
 $value_pin disconnect
 $value_pin connect $revised_net
 set tie_net [$block findNet $::spares(prefix)${group}_$::metal(tie)]
@@ -351,7 +364,7 @@ append summary [format "spares used %s, group %d, %.1f um from the load enable\n
 append summary "nets rewired [dict size $touched]: [lsort [dict keys $touched]]\n"
 append summary "antenna diodes connected [expr {[llength $diodes] / 2}] $diodes, antenna nets $antenna_nets\n"
 append summary [flow_timing_line metal $::route(corners)]
-set revised_path [find_timing_paths -through [get_pins [flow_pin_name [$spare_nand findITerm Y]]] -path_delay max]
+set revised_path [find_timing_paths -through [get_pins [flow_pin_name [$revision_output findITerm Y]]] -path_delay max]
 append summary [format "worst path through the revision, slow corner: slack %.3f ns\n" \
   [get_property [lindex $revised_path 0] slack]]
 set violations [flow_router_violations $reports/metal_drc.rpt]
@@ -367,5 +380,5 @@ foreach corner $::route(corners) {
   report_checks -path_delay min -scenes $corner -group_path_count $::route(worst_paths) -sort_by_slack -digits 3 \
     > $reports/metal_hold_paths_$corner.rpt
 }
-report_checks -through [get_pins [flow_pin_name [$spare_nand findITerm Y]]] -path_delay max -digits 3 \
+report_checks -through [get_pins [flow_pin_name [$revision_output findITerm Y]]] -path_delay max -digits 3 \
   > $reports/metal_revision_path.rpt
