@@ -8,6 +8,47 @@ flow_load 4_global_place
 set_routing_layers -signal $::floorplan(signal_layers) -clock $::floorplan(signal_layers)
 set block [ord::get_db_block]
 
+# Timing-driven global placement can leave a repair inverter whose output drives nothing. Such
+# cells are removed, and so are the drivers that they leave without a load.
+proc dead {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return 0
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+set dead_cells {}
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match $::spares(prefix)* [$inst getName]] || [$master isBlock] || [$master isSequential] || ![dead $inst]} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    lappend dead_cells [$inst getName]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    set found 1
+  }
+}
+puts "cells without a load, removed: [llength $dead_cells] $dead_cells"
+
 estimate_parasitics -placement
 repair_design -slew_margin $::place(slew_margin) -cap_margin $::place(cap_margin)
 detailed_placement
@@ -134,6 +175,7 @@ set cell_area [expr {$cell_area + $area(spares)}]
 append text [format "%-8s %8d %12.0f\n" placed $placed $cell_area]
 append text [format "%-8s %8d %12.0f\n" macros $cells(macros) $area(macros)]
 append text "banned cells [llength [flow_banned_cells]]\n"
+append text "cells without a load removed [llength $dead_cells] $dead_cells\n"
 append text [format "utilization %.2f%% of %.0f um2\n" [expr {100.0 * ($cell_area + $area(macros)) / $core_area}] $core_area]
 append text [format "setup wns %.3f ns, tns %.2f ns, target %.2f ns\n" $setup_wns $setup_tns $::place(setup_target)]
 append text [format "hold wns %.3f ns, tns %.2f ns\n" $hold_wns $hold_tns]
