@@ -170,6 +170,40 @@ clock_tree_synthesis -buf_list $::clock(buffers) -root_buf $::clock(root_buffer)
   -sink_clustering_size $::clock(cluster_size) -max_skew $::clock(max_skew) -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# Behind each inferred gate the tree builder puts a single root buffer of the root master ahead of
+# at most eight registers, and the gate switches it in every open cycle. Such a buffer takes the
+# master of a leaf buffer of the same load elsewhere in the tree.
+set gate_roots {}
+foreach inst [$block getInsts] {
+  if {![string match $::clock(gate_masters) [[$inst getMaster] getName]] || [$inst getName] in $::clock(unit_gates)} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm $::clock(gate_output)] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {[[$buffer getMaster] getName] ne $::clock(root_buffer)} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![[[$iterm getInst] getMaster] isSequential]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    $buffer swapMaster [[ord::get_db] findMaster $::clock(gate_root_buffer)]
+    lappend gate_roots [$buffer getName]
+  }
+}
+puts "root buffers behind inferred gates resized to $::clock(gate_root_buffer): [llength $gate_roots]"
+
 set registers [flow_registers $::clock(gate_masters)]
 set reach [expr {$::floorplan(halo_pin_edge) + $::clock(leaf_gap)}]
 
@@ -289,6 +323,7 @@ write_def $::flow(build)/clock.def
 # tree figures at the slow corner, late arrivals
 append summary [flow_clock_summary $registers [flow_sram_clock_pins $::clock(sram_pins)] $::clock(neighbour_radius) $reach]
 append summary [format "trunk buffers %d, sram branch buffers %d\n" [llength $trunk_cells] [llength $branch_cells]]
+append summary [format "root buffers behind inferred gates resized to %s: %d\n" $::clock(gate_root_buffer) [llength $gate_roots]]
 append summary [format "hold cells %d, %.0f um2, %.2f%% of %.0f um2 cell area (limit %.0f%%)\n" \
   $hold_cells $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area [expr {100 * $::clock(hold_area_limit)}]]
 append summary "banned cells [llength [flow_banned_cells]]\n"
