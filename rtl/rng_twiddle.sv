@@ -36,12 +36,13 @@ module rng_twiddle (
   end
 
   // writes go straight from the register file's registers to the pins, in the cycle of tw_we,
-  // so the clock gate needs no cycle after a write
+  // so the clock gate needs no cycle after a write; wen and ren stay low in an idle cycle, which
+  // the macro otherwise charges as an access attempt
   rng_sram_twiddle u_table (
     .clk(clk),
     .men(read_q | tw_we),
-    .wen(!read_q),
-    .ren(!tw_we),
+    .wen(tw_we && !read_q),
+    .ren(read_q && !tw_we),
     .addr(read_q ? read_addr_q : tw_addr),
     .din(tw_data),
     .dout(dout)
