@@ -165,6 +165,250 @@ module tb_search #(
     end
   end
 
+  // spectrum and twiddle accesses of each search, by pass
+  localparam int PASSES = 14;
+  localparam int EXTRA = PASSES - 1;
+
+  logic [3:0] spectrum_men;
+  logic [3:0] spectrum_wen;
+  logic [3:0] spectrum_ren;
+  logic [3:0] spectrum_read;
+  logic [3:0] spectrum_write;
+  logic       twiddle_read;
+
+  assign spectrum_men = {dut.u_spec_b1.men, dut.u_spec_b0.men, dut.u_spec_a1.men, dut.u_spec_a0.men};
+  assign spectrum_wen = {dut.u_spec_b1.wen, dut.u_spec_b0.wen, dut.u_spec_a1.wen, dut.u_spec_a0.wen};
+  assign spectrum_ren = {dut.u_spec_b1.ren, dut.u_spec_b0.ren, dut.u_spec_a1.ren, dut.u_spec_a0.ren};
+  assign spectrum_read = spectrum_men & spectrum_ren & ~spectrum_wen;
+  assign spectrum_write = spectrum_men & spectrum_wen;
+  assign twiddle_read = dut.u_twiddle.u_table.men && dut.u_twiddle.u_table.ren && !dut.u_twiddle.u_table.wen;
+
+  string       macro_name [4] = '{"a0", "a1", "b0", "b1"};
+  int          pass_reads [PASSES][4];
+  int          pass_writes [PASSES][4];
+  int          pass_twiddles [PASSES];
+  int          current_pass = 0;
+  int          passes_seen = 0;
+  bit          pass_buffer;
+  int          last_reader [2];
+  int          waiting_twiddles [$];
+  int          last_read_pass = 0;
+  int          last_read_cycle = 0;
+  int          access_cycles = 0;
+  int          idle_enables = 0;
+  int          read_write_cycles = 0;
+  int          both_buffer_cycles = 0;
+  int          searches_off = 0;
+  int          idle_accesses = 0;
+  int          searches_counted = 0;
+
+  function automatic int sum(input int counts [4]);
+    return counts[0] + counts[1] + counts[2] + counts[3];
+  endfunction
+
+  function automatic string pass_name(input int pass);
+    if (pass == 0) return "load";
+    if (pass <= 5) return $sformatf("forward %0d", pass - 1);
+    if (pass == 6) return "multiply";
+    if (pass <= 11) return $sformatf("inverse %0d", pass - 7);
+    if (pass == 12) return "peak";
+    return "extra";
+  endfunction
+
+  function automatic string access_line(input int reads [4], input int writes [4], input int twiddles);
+    string line;
+    line = "";
+    for (int macro = 0; macro < 4; macro++) begin
+      line = $sformatf("%s %s read %0d write %0d", line, macro_name[macro], reads[macro], writes[macro]);
+    end
+    return $sformatf("%s twiddle %0d", line, twiddles);
+  endfunction
+
+  // Each transform pass runs two radix-2 stages on groups of four held points and reads buffer A
+  // when its number is even. The multiply and the peak are checked as totals over both banks. The
+  // multiply pass reads the 513 pairs of k and 1024 - k for k from 0 to 512, so points 0 and 512,
+  // each its own mirror, are read twice.
+  function automatic string pass_fault(input int pass, input int points, input int reads [4], input int writes [4],
+                                       input int twiddles);
+    int expect_reads [4];
+    int expect_writes [4];
+    int expect_twiddles;
+    int stage_pass;
+    bit source;
+    expect_reads = '{0, 0, 0, 0};
+    expect_writes = '{0, 0, 0, 0};
+    expect_twiddles = 0;
+    if (pass == 0) begin
+      expect_writes = '{512, 512, 0, 0};
+    end else if (pass == 6) begin
+      if (reads[0] + reads[1] != 0 || reads[2] + reads[3] != 1026 || writes[0] + writes[1] != 1024
+          || writes[2] + writes[3] != 0 || twiddles != 0) begin
+        return "expected 1026 reads of B, 1024 writes of A and no twiddle read";
+      end
+      return "";
+    end else if (pass == 12) begin
+      if (reads[0] + reads[1] != 0 || reads[2] + reads[3] != points || sum(writes) != 0 || twiddles != 0) begin
+        return $sformatf("expected %0d reads of B and nothing else", points);
+      end
+      return "";
+    end else if (pass != EXTRA) begin
+      stage_pass = pass <= 5 ? pass - 1 : pass - 7;
+      source = stage_pass % 2;
+      for (int bank = 0; bank < 2; bank++) begin
+        expect_reads[2 * source + bank] = 512;
+        expect_writes[2 * !source + bank] = 512;
+      end
+      expect_twiddles = 3 * (1 << (2 * stage_pass));
+    end
+    if (reads != expect_reads || writes != expect_writes || twiddles != expect_twiddles) begin
+      return $sformatf("expected%s", access_line(expect_reads, expect_writes, expect_twiddles));
+    end
+    return "";
+  endfunction
+
+  task automatic clear_accesses();
+    for (int pass = 0; pass < PASSES; pass++) begin
+      pass_reads[pass] = '{0, 0, 0, 0};
+      pass_writes[pass] = '{0, 0, 0, 0};
+      pass_twiddles[pass] = 0;
+    end
+    current_pass = 0;
+    passes_seen = 0;
+    last_reader = '{0, 0};
+    waiting_twiddles = {};
+    last_read_pass = 0;
+    last_read_cycle = 0;
+    access_cycles = 0;
+    idle_enables = 0;
+    read_write_cycles = 0;
+    both_buffer_cycles = 0;
+  endtask
+
+  task automatic close_search(input int index);
+    int    total_reads [4];
+    int    total_writes [4];
+    int    total_twiddles;
+    int    points;
+    string fault;
+    string faulty;
+    bit    off;
+    points = 8 * rng_pkg::COMPONENT_LENGTH[expect_component[entry(index)]];
+    pass_twiddles[current_pass] += waiting_twiddles.size();
+    total_reads = '{0, 0, 0, 0};
+    total_writes = '{0, 0, 0, 0};
+    total_twiddles = 0;
+    for (int pass = 0; pass < PASSES; pass++) begin
+      for (int macro = 0; macro < 4; macro++) begin
+        total_reads[macro] += pass_reads[pass][macro];
+        total_writes[macro] += pass_writes[pass][macro];
+      end
+      total_twiddles += pass_twiddles[pass];
+    end
+    $display("ACCESS search %0d channel %0d component %0d%s", index, expect_channel[entry(index)],
+             expect_component[entry(index)], access_line(total_reads, total_writes, total_twiddles));
+    off = 1'b0;
+    if (idle_enables + read_write_cycles + both_buffer_cycles != 0) begin
+      $display("ERROR search %0d: %0d macro cycles enabled with neither read nor write, %0d with both, %0d cycles %s",
+               index, idle_enables, read_write_cycles, both_buffer_cycles, "reading both buffers");
+      off = 1'b1;
+    end
+    if (passes_seen != 12) begin
+      $display("ERROR search %0d: %0d passes by the buffer they read, expected 12", index, passes_seen);
+      off = 1'b1;
+    end
+    // every fault is listed for the first search that has one, and named for the others
+    faulty = "";
+    for (int pass = 0; pass < PASSES; pass++) begin
+      fault = pass_fault(pass, points, pass_reads[pass], pass_writes[pass], pass_twiddles[pass]);
+      if (index == 0 && pass != EXTRA) begin
+        $display("ACCESS pass %s%s", pass_name(pass), access_line(pass_reads[pass], pass_writes[pass],
+                                                                  pass_twiddles[pass]));
+      end
+      if (fault != "" && searches_off == 0) begin
+        $display("ERROR search %0d, %s:%s, %s", index, pass_name(pass),
+                 access_line(pass_reads[pass], pass_writes[pass], pass_twiddles[pass]), fault);
+      end
+      if (fault != "") begin
+        faulty = {faulty, faulty == "" ? "" : ", ", pass_name(pass)};
+      end
+    end
+    if (faulty != "" && searches_off != 0) begin
+      $display("ERROR search %0d: off the schedule in %s", index, faulty);
+    end
+    if (faulty != "" || off) begin
+      searches_off++;
+    end
+    searches_counted++;
+    clear_accesses();
+  endtask
+
+  always @(posedge clk) begin
+    bit buffer;
+    if (!rst_n) begin
+      if (access_cycles != 0) begin
+        $display("search %0d cut by the reset, its accesses are not counted", results);
+      end
+      clear_accesses();
+    end else begin
+      if (take != 2'b00) begin
+        if (current_pass != 0 || sum(pass_writes[0]) != 0 || pass_twiddles[0] + waiting_twiddles.size() != 0) begin
+          $display("ERROR spectrum or twiddle accesses while the engine is idle");
+          idle_accesses++;
+        end
+        clear_accesses();
+      end
+      access_cycles++;
+      idle_enables += $countones(spectrum_men & ~spectrum_wen & ~spectrum_ren);
+      read_write_cycles += $countones(spectrum_men & spectrum_wen & spectrum_ren);
+      both_buffer_cycles += spectrum_read[1:0] != 2'b00 && spectrum_read[3:2] != 2'b00;
+
+      // a pass begins where the other buffer is read
+      if (spectrum_read != 4'd0) begin
+        buffer = spectrum_read[3:2] != 2'b00;
+        if (current_pass == 0 || buffer != pass_buffer) begin
+          passes_seen++;
+          current_pass = current_pass < EXTRA ? current_pass + 1 : EXTRA;
+          pass_buffer = buffer;
+        end
+        last_reader[buffer] = current_pass;
+        foreach (waiting_twiddles[index]) begin
+          if (last_read_pass != 0
+              && waiting_twiddles[index] - last_read_cycle <= access_cycles - waiting_twiddles[index]) begin
+            pass_twiddles[last_read_pass]++;
+          end else begin
+            pass_twiddles[current_pass]++;
+          end
+        end
+        waiting_twiddles = {};
+        last_read_pass = current_pass;
+        last_read_cycle = access_cycles;
+      end
+
+      // A twiddle read between two passes counts toward the nearer one, because the first
+      // factors of a pass are read ahead of its points and the last ones after them. A write
+      // counts toward the last pass that read the other buffer.
+      for (int macro = 0; macro < 4; macro++) begin
+        if (spectrum_read[macro]) begin
+          pass_reads[current_pass][macro]++;
+        end
+        if (spectrum_write[macro]) begin
+          pass_writes[last_reader[macro < 2]][macro]++;
+        end
+      end
+      if (twiddle_read) begin
+        if (spectrum_read != 4'd0) begin
+          pass_twiddles[current_pass]++;
+        end else begin
+          waiting_twiddles.push_back(access_cycles);
+        end
+      end
+
+      if (srch_valid && srch_ready) begin
+        close_search(results);
+      end
+    end
+  end
+
   initial begin
     int file;
     int code;
@@ -236,10 +480,13 @@ module tb_search #(
     repeat (4) @(posedge clk);
 
     $display("FIGURE search_cycles %0d", longest);
-    if (errors + quiet_errors == 0) begin
-      $display("%0d passed, 0 failed", results);
-    end else begin
-      $display("%0d passed, %0d failed", results - errors, errors + quiet_errors);
+    if (searches_counted != results) begin
+      $display("ERROR accesses counted for %0d of %0d searches", searches_counted, results);
+      quiet_errors++;
+    end
+    $display("%0d passed, %0d failed", results - errors, errors + quiet_errors);
+    $display("%0d of %0d searches off the access schedule", searches_off, searches_counted);
+    if (errors + quiet_errors + searches_off + idle_accesses != 0) begin
       $fatal(1, "search bench failed");
     end
     $finish;
