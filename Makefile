@@ -214,3 +214,4 @@ include metal.mk
 include handoff.mk
 include checks.mk
 include power.mk
+include macro.mk
