@@ -16,6 +16,8 @@ unit-tests:
 	sh tests/unit/search/run.sh 18
 	sh tests/unit/channel/run.sh
 	sh tests/unit/control/run.sh
+	sh tests/unit/fold_lane/run.sh
+	sh tests/unit/handover/run.sh
 
 # the committed vectors must be what the model gives now
 vectors-check:
