@@ -230,6 +230,53 @@ them. Tests named ``test_*`` are the reference model's tests in ``model/tests``,
        change on the later-kit database, and it changes only the revision field.
      - the cell census by class (``reports/census.rpt``), the metal revision's bench, which
        reads ``ID`` as 0x524E4702 (``make metal-bench`` and its sign-off run)
+   * - DR-19
+     - Letting a lane skip the write of a sum that the slot's next update replaces: with samples
+       at edges 0 and 3 in one bin, the first sum reaches the bank only with the second's write
+       at edge 10, a run of k such samples delays the first by 3 (k - 1) edges, and a sample at
+       edge 7 in the same bin reads the bank at spacing 4 and loses both earlier sums.
+     - high
+     - Every update is written at read + 3. Only the port-B read is skipped when the kept sum
+       is taken.
+     - the lane's edge-8 assertion in ``+test=fold`` and ``+test=workload``, and
+       ``tests/unit/fold_lane`` (runs of 2 to 6 samples in one bin at spacings 3 and 4, with a
+       build that drops one write refused)
+   * - DR-20
+     - Closing a unit gate as soon as its unit idles: after its sixth search result a channel
+       waits for an epoch strobe that its gated west input registers would never capture,
+       twiddle writes would never reach the table, and the search's done pulse, set on the edge
+       at which busy falls, would stay high, so a re-armed channel would leave the search at
+       once with the old lags.
+     - high
+     - The unit gates keep the enables of release 1.2, and savings come from gates inferred
+       inside the units and from the tree.
+     - ``+test=handover``, ``+test=tracking`` and ``+test=workload`` on the RTL and both
+       netlists, and ``tests/unit/handover`` (a search on an all-zero table, the table written
+       while the engine idles, a second search that must give the model's words; a clock unit
+       without the twiddle-write term refused)
+   * - DR-21
+     - Sizing for power with 0.3 ns of setup slack kept on the frozen database: the kit-update
+       ECO cost 0.35 ns in release 1.1 and 0.31 ns in 1.2, so the ECO database would land near
+       zero, and drive-1 buffers and inverters come back as drive 2 in the ECO, so their saving
+       never reaches the database that a tape-out takes.
+     - high
+     - Sizing is judged on the ECO database at the raised capacitance, which keeps at least
+       0.3 ns of setup slack at the slow corner, and by the ECO level's power figure.
+     - the recorded sign-off runs of the ECO and metal levels, with slack and power in the
+       before-and-after table of ``runs/power.rst``
+   * - DR-22
+     - Summing the per-instance power table by name: in the flat netlist only registers, macros
+       and cells that the flow added keep a unit's name, so the multiplier, adders and muxes,
+       4.1 mW of release 1.2, could neither be ranked nor shown to save anything.
+     - medium
+     - Each numbered cell is assigned to the unit of the registers that its output reaches, by
+       a script on the final netlist, and the unassigned share is reported.
+     - ``scripts/power_breakdown.py`` (``make power-breakdown``), whose units add up to the
+       sign-off total, refused on a cell in a loop, a cell that drives nothing and a table
+       without a column (``make power-breakdown-bad``)
+
+The plan's power recovery of release 1.3 was reviewed the same way before any change, with the
+landed design to read as well. DR-19 to DR-22 are its findings.
 
 The review of the spare cells also corrected three smaller points: a group's ties serve at most
 8 pins each, as every tie of the block does; each group holds two spare antenna diodes, because

@@ -46,6 +46,8 @@ Targets
      - at most 3% on each rail
    * - Hold buffers
      - under 8% of the cell area
+   * - Power
+     - at most 44.0 mW on the bench workload (see Power)
 
 Function
 --------
@@ -334,6 +336,12 @@ and sum, and adds to the kept sum only when the read address equals the kept add
 slot's previous update came exactly three edges earlier. In every other case the SRAM data are
 current, so a kept sum can never outlive a clear.
 
+When the kept sum is taken, the lane does not enable the port-B read, whose data would not be
+used. The update is still written at read + 3. A write left out because the slot's next update
+replaces the sum would move the landing of a sample by three edges for every following sample in
+the same bin, past edge 8, and a sample at edge 7 in the same bin would then read a stale word.
+The lane holds its pipeline registers while no update is in flight.
+
 Fold window
 ~~~~~~~~~~~
 
@@ -381,8 +389,8 @@ f[0..N-1], runs these passes.
    i + 2^t with bit t of i clear. The twiddle index is e = (i mod 2^t) 2^(9-t) and
    w = cos(2 pi e / 1024) - j sin(2 pi e / 1024). The butterfly computes
    u_r = rnd(b_r w_r - b_i w_i, 15) and u_i = rnd(b_r w_i + b_i w_r, 15) with the 16-bit table
-   values, then x0 = rnd(a + u, 1) and x1 = rnd(a - u, 1) in each part. Stage t reads the buffer
-   that stage t - 1 wrote and writes the other. Z[k] ends at position k.
+   values, then x0 = rnd(a + u, 1) and x1 = rnd(a - u, 1) in each part. The stages run in pairs,
+   as the transform schedule below gives. Z[k] ends at position k.
 4. Split and multiply. For k = 0 to 512 with k' = (1024 - k) mod 1024,
    F_r = rnd(Z_r[k] + Z_r[k'], 1), F_i = rnd(Z_i[k] - Z_i[k'], 1),
    C_r = rnd(Z_i[k] + Z_i[k'], 1), C_i = rnd(Z_r[k'] - Z_r[k], 1),
@@ -399,8 +407,63 @@ rounded by W - 1 bits, which gives the same numbers as rnd(., 15) on the 16-bit 
 split-and-multiply pass the same multiplier rounds by W - 3 bits, as step 4 states.
 
 A point of position p lies in spectrum bank parity(p) (the XOR of its ten bits) at word
-p[9:1]. The two inputs of a butterfly differ in one position bit and so lie in different banks,
-and every stage reads both banks of one buffer and writes both banks of the other.
+p[9:1]. The two inputs of a butterfly differ in one position bit and so lie in different banks.
+
+Transform schedule
+~~~~~~~~~~~~~~~~~~
+
+Each transform runs as five passes. Pass q takes stages s = 2q and s + 1 on groups of four
+positions i, i + 2^s, i + 2^(s+1) and i + 2^s + 2^(s+1), with bits s and s + 1 of i clear. A
+group occupies four cycles of the butterfly. In slots 0 and 1 the pairs (i, i + 2^s) and
+(i + 2^(s+1), i + 2^(s+1) + 2^s) are read and run through stage s, and their four results are
+held in registers. In slots 2 and 3 of the next group, stage s + 1 runs on (i, i + 2^(s+1)) and
+(i + 2^s, i + 2^s + 2^(s+1)) from the held results, and only these results are written. Every
+butterfly keeps the arithmetic above, so the spectra equal those of ten single-stage passes by
+the bit.
+
+Pass q reads buffer A when q is even and buffer B when q is odd, and writes the other. The
+forward transform therefore ends in buffer B, the split-and-multiply pass reads B and writes A,
+the inverse transform ends in B, and the peak reads B.
+
+Group g (0 to 255) of pass q has i = ((g mod 2^(8-s)) << (s + 2)) + (g >> (8 - s)). The high
+bits of g give i mod 2^s, so the twiddle indices of the group, e1 = (i mod 2^s) 2^(9-s) for
+stage s and e2 = (i mod 2^s) 2^(8-s) and e2 + 256 for stage s + 1, change only every 2^(8-s)
+groups. Each of the three is read once when it changes and held, which makes 3 x 4^q reads in
+pass q and 1,023 in a transform.
+
+.. list-table:: Accesses of one search of a component with N bins
+   :header-rows: 1
+
+   * - Pass
+     - Buffer A, each bank
+     - Buffer B, each bank
+     - Twiddle table
+   * - load
+     - 512 writes
+     - none
+     - none
+   * - forward transform
+     - 1,536 reads, 1,024 writes
+     - 1,024 reads, 1,536 writes
+     - 1,023 reads
+   * - split and multiply
+     - 512 writes
+     - 513 reads
+     - none
+   * - inverse transform
+     - 1,536 reads, 1,024 writes
+     - 1,024 reads, 1,536 writes
+     - 1,023 reads
+   * - peak
+     - none
+     - N / 2 reads
+     - none
+
+The split-and-multiply pass reads the 513 pairs of k and 1024 - k, so points 0 and 512, each its
+own mirror, are read twice. A search makes 23,554 + N accesses of the spectrum banks, against
+44,034 + N with ten single-stage passes, which read both banks of one buffer and wrote both of
+the other in every cycle, and 2,046 twiddle reads against 10,240. A macro is enabled only in a
+cycle whose read or write is used, and its WEN and REN pins are low in every other cycle.
 
 Twiddle table
 ~~~~~~~~~~~~~
@@ -532,21 +595,21 @@ Cycle budget
      - 200
    * - load of 1,024 points into buffer A, one fold word per cycle from port B
      - 610
-   * - forward transform, 10 stages of 512 butterflies at one per cycle, with pipeline drain
-     - 5,300
+   * - forward transform, 5 passes of 257 groups of four cycles, with pipeline drain
+     - 5,190
    * - split and multiply, two cycles for each pair k, 1024 - k (513 pairs)
      - 1,060
    * - inverse transform
-     - 5,300
+     - 5,190
    * - peak over at most 184 lags, and the result word
      - 210
    * - total
-     - 12,680
+     - 12,460
 
-A search takes 12,680 cycles against the limit of 16,000, a margin of 3,320 cycles (21%). The
-ten stages of each transform take 10 x 512 = 5,120 cycles of butterflies, and the rest is ten
-drains of the eight-stage butterfly pipeline plus the twiddle prefetch. A channel's six
-searches take 76,080 cycles, 0.65 ms.
+A search takes 12,460 cycles against the limit of 16,000, a margin of 3,540 cycles (22%). Each
+pass issues 257 groups of four cycles, one more than it holds because stage s + 1 of a group
+runs in the next group's slots, and drains the pipeline in 10 cycles. A channel's six searches
+take 74,760 cycles, 0.64 ms. The bench measures 12,417 cycles for the longest search.
 
 Butterfly pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -557,7 +620,8 @@ Butterfly pipeline
    * - Stage
      - Step
    * - 1
-     - read addresses beside the address pins, twiddle read one stage ahead
+     - read addresses beside the address pins, twiddle read four cycles ahead when its index
+       changes
    * - 2
      - SRAM read into the capture registers
    * - 3
@@ -573,7 +637,11 @@ Butterfly pipeline
    * - 8
      - SRAM write
 
-The split-and-multiply pass uses the butterfly's W by W multiplier.
+The split-and-multiply pass uses the butterfly's W by W multiplier. In a transform pass the
+results of stage s go from stage 6 into the four hold registers instead of the write registers,
+and return to stage 3 as the inputs of stage s + 1. The stage registers of the butterfly load
+only while a butterfly is in the stage, so its multiplier and adders see no new operands
+between butterflies.
 
 Alignment
 ---------
