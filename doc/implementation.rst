@@ -389,6 +389,15 @@ The tree below the tap is built for the whole clock, so that the branches behind
 and the inferred register-bank gates are balanced against the ungated registers. Leaves drive at
 most 8 pins, which the IHP Liberty binds, with buffers of drive 4 to 16.
 
+Synthesis infers a register-bank gate (``sg13g2_slgcp_1``) for each set of at least 8 register
+bits that load under one enable, and puts at most 8 bits behind one gate. Release 1.3 has 703
+such gates for 5,432 bits, where 1.2 had 512 for 3,946, because the spectrum and fold capture
+registers, the fold lanes' pipeline and the butterfly's stage registers now load only when they
+hold work. The tree builder puts one root buffer of the root master (``sg13g2_buf_16``) behind
+each gate, and the gate switches it in every open cycle. The tree stage gives every such buffer
+that drives only registers the master of a leaf of 8 registers elsewhere in the tree
+(``sg13g2_buf_4``), and counts them in ``clock_summary.rpt``.
+
 The SRAM clock pins are taken off their gated clocks before the tree and get branches of their
 own afterwards. The branches of one unit gate share an ``sg13g2_buf_8`` at the gate output, ahead
 of the tree, because the gate has drive 1 and stronger loads there would make every register
@@ -455,6 +464,10 @@ load on it. Inputs that nothing reads get no buffer. The clock port is left out,
 of the tree starts with a buffer at the pin. ``ports.rpt`` counts the buffers and lists the
 unread inputs.
 
+Timing-driven global placement can leave a repair inverter whose output drives nothing. Such
+cells, and any driver that they leave without a load, are removed before repair and listed in
+``place_summary.rpt`` (one in the 1.3 build).
+
 Constant SRAM pins are driven by ties that each keep at most 8 neighbouring pins. These ties
 are made at the floorplan next to their pins and marked so that repair leaves them, because
 repair would otherwise give each SRAM pin its own tie.
@@ -519,9 +532,14 @@ Metal revision
 ``runs/eco_def.sha256``, with the later kit's LEFs, Liberty and extraction rules. The script
 rewires spares, ties and existing nets, routes the touched nets incrementally, and stops if any
 cell differs from the start in master, place or orientation, fill included. It never adds,
-removes, moves or resizes a cell, and the tree is left as it is. The change of release 1.2 raises
-the revision field of ``ID``: bit 1 of the read value takes a spare inverter and NAND2 with the
-address-0 decode, and bit 0 loses that decode to a spare tie (``runs/metal.rst``). A rewired net
+removes, moves or resizes a cell, and the tree is left as it is. The change raises the revision
+field of ``ID``: bit 1 of the read value is ORed with the address-0 decode, and bit 0's read mux
+loses that decode to a spare tie (``runs/metal.rst``). Synthesis decides how the decode is built,
+so its net, cell and polarity are settings (``settings/metal.tcl``). In release 1.3 the decode
+is a NOR2 that is high at address 0, so bit 1 takes a spare NOR2 and inverter, and the
+AND-OR-invert of bit 0 that takes the decode at its OR input takes the group's low tie. Release
+1.2's netlist had a NAND2 that is low at address 0, a spare inverter and NAND2, and a NAND4
+input tied high. A rewired net
 that breaks the antenna rule takes a spare diode of the same group. The stage writes the spares
 used to ``build/metal/spares_used.txt``, for the own spare check, and every spare and net it
 touched to ``build/metal/metal_changes.tsv``, from which ``make metal-record`` writes
@@ -551,6 +569,12 @@ After global routing, hold is repaired on the routes to the same 0.1 ns margin a
 and antenna violations are repaired with ``sg13g2_antennanp`` diodes and jumpers at a ratio margin
 of 30%. The rows are then filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, because
 decap cells break rule M1.b of the kit's DRC deck, and the design is routed in detail.
+
+Each stage that routes in detail (route, final, ECO and metal revision) deletes its router report
+before the run and takes the count of router markers in its summary from that run's report. A
+missing report stops the stage, and a final stage that routes nothing reports the route stage's
+count. ``make router-report-bad`` checks the count on a two-marker report and the stop on a
+missing one.
 
 The routed database is extracted with the platform's rules, whose values are nominal. The final
 stage scales the extracted resistances and capacitances by 1.12 for the slow corner and by 0.88 for
