@@ -29,10 +29,17 @@ def main():
     bench["inc"] = [moved(path) for path in bench["inc"]]
     bench["data"] = [moved(path) for path in bench["data"]]
 
-    # the bench reads tests/cases/bench unless +vectors names another folder
-    if len(bench["data"]) != 1 or any("+vectors=" in entry for entry in bench["plusargs"]):
-        sys.exit("design_copy: the bench must read one data folder, and no run may name its own")
-    bench["plusargs"] = [f"{entry} +vectors={bench['data'][0]}" for entry in bench["plusargs"]]
+    # The bench reads tests/cases/bench unless +vectors names another folder. The copy's bench takes
+    # the copy's folder as its default instead of a plusarg, so that its runs keep the names of the
+    # repository's runs, which the limits name (the power workload is the run test=workload).
+    if len(bench["data"]) != 1 or len(bench["files"]) != 1 or any("+vectors=" in entry for entry in bench["plusargs"]):
+        sys.exit("design_copy: the bench must be one file reading one data folder, and no run may name its own")
+    default = 'folder = "tests/cases/bench";'
+    bench_file = pathlib.Path(bench["files"][0])
+    text = bench_file.read_text()
+    if text.count(default) != 1:
+        sys.exit(f"design_copy: {bench_file} does not hold its default folder exactly once as {default}")
+    bench_file.write_text(text.replace(default, f'folder = "{bench["data"][0]}";'))
 
     target = pathlib.Path(copy) / "design.json"
     target.write_text(json.dumps(design, indent=2) + "\n")
