@@ -874,7 +874,9 @@ the boundary. ``axi_clk`` rises at the core edge that ends a cycle in which ``ax
 high. All paths between ``clk`` and ``axi_clk`` are timed as synchronous, with no exception. The
 gate's SCE input is ``test_mode``, so in shift mode every register runs on ``clk``. The unit
 clock gates ``u_gate_ch0``, ``u_gate_ch1`` and ``u_gate_search`` have SCE on ``scan_en``, and
-their enables keep a unit clocked whenever it holds work.
+their enables keep a unit clocked whenever it holds work: a channel's gate is open while the
+channel is enabled, busy or tracking, and the search engine's while a channel is queued, the
+engine is busy or a twiddle entry is written, each for 15 cycles after the last of these.
 
 Resets
 ~~~~~~
@@ -1007,6 +1009,31 @@ inputs have negative setup times but long hold times (data 1.04 ns slow and 0.41
 address 0.92 and 0.38 ns), so the slot, bank and address muxes are placed between the input
 registers and the SRAM pins, where their delay counts toward hold, and no register drives an
 SRAM pin directly.
+
+Power
+-----
+
+The power target is sign-off's figure for the final netlist with extracted parasitics, at the
+typical corner (1.20 V, 25 C), in functional mode, over the whole ``+test=workload`` run of the
+bench: 181,581 core cycles, in which both channels fold for 6.8%, the search engine is busy for
+80.7% with twelve searches, a channel tracks for 50.7% and 2.2% are idle. The limit is 44.0 mW
+at every level.
+
+Most of the power follows the search engine. The design keeps it low as follows.
+
+* The transforms take two radix-2 stages a pass on four held points (Transform schedule), which
+  halves the spectrum banks' accesses, and read each twiddle factor once for every run of groups
+  that uses it.
+* An SRAM is enabled only in a cycle whose read or write is used, and its WEN and REN pins are low
+  in every other cycle. A fold lane does not read a bin whose kept sum it takes.
+* Registers that hold work only now and then load under an enable, so that synthesis puts them
+  behind a register-bank gate: the SRAM capture registers, the fold lanes' pipelines and the
+  butterfly's stage registers, whose operands stay still between butterflies.
+* The unit gates keep their enables (Clocks), because the west input registers, the epoch
+  strobe, the twiddle writes and the search's done pulse run on the gated clocks.
+
+``runs/power.rst`` gives the figure of each level by unit and kind, and an own count of the SRAMs'
+accesses, which sign-off's figure understates.
 
 Physical design
 ---------------
