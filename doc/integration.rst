@@ -207,7 +207,9 @@ gives the grid and ``build/flow/reports/spares.rpt`` every group's place.
 
 ``ID[31:8]`` is the block code 0x524E47 and ``ID[7:0]`` the revision of the base layers, 0x01 in
 both databases. Every metal revision raises the revision field, so software can tell the layers
-apart. The metal revision ``valbonne_rng_metal`` reads ``ID`` as 0x524E4702 and makes no other
+apart. The field names a mask set, not a release: no release of the block has been taped out, so
+releases 1.2 and 1.3 both read 0x01 in their base layers and 0x02 in their metal revision, and a
+chip that tapes out a release keeps the value that its masks carry. The metal revision ``valbonne_rng_metal`` reads ``ID`` as 0x524E4702 and makes no other
 change. Its views are committed in ``views/metal`` and are built as those of the other levels.
 
 A chip team asks for a metal-only change by naming the database it taped out, by the SHA-256 of
@@ -223,6 +225,19 @@ hold, or a new cell, is not metal-only and needs new base layers.
 
 Power
 -----
+
+On the bench's workload the block draws 29.7 mW in the frozen database and 30.4 mW in the ECO
+database and the metal revision, by sign-off's power figure at the typical corner (1.20 V, 25 C)
+in functional mode. The workload is the bench's ``+test=workload`` run of 181,581 core cycles
+(1.55 ms): both channels fold for 6.8% of the cycles, the search engine is busy for 80.7% (twelve
+searches), a channel tracks for 50.7%, and 2.2% are idle. A chip that searches less often draws
+less, because the search engine and its SRAMs take most of the power.
+
+Sign-off prices the SRAMs by the duty cycles of their enable pins taken as independent, which
+understates them: counting every access of the workload and pricing it at the macros' Liberty
+energies gives 16.2 mW for the nine SRAMs where sign-off gives 4.9 mW. With that count the block
+draws about 41.0 mW (frozen) and 41.7 mW (ECO), which is the figure to budget.
+``runs/power.rst`` has both figures by unit.
 
 ``VDD`` and ``VSS`` are block pins on TopMetal1: 31 straps of each net, 2.2 um wide, running
 north to south at a pitch of 75.6 um, over a Metal5 grid and Metal1 rails. The block uses

@@ -257,3 +257,59 @@ with ideal clocks.
      - not routed here
      - 0, in 1 h 18 min
      - ECO DEF 17e38c45
+   * - ``power.rst``, run ``power_a`` (commit 42b623a)
+     - 1.3 RTL of the two-stage passes and the fold lanes, frozen flow, power only
+     - 0.938
+     - 0
+     - 0.075
+     - 0
+     - not run
+     - 31.107 mW; one cell without a load (``rebuffer20``) refused by the power breakdown
+   * - ``power.rst``, run ``power_b`` (commit 82ac744)
+     - the same RTL with the root buffers behind inferred gates resized, power only
+     - 0.912
+     - 0
+     - 0.098
+     - 0
+     - not run
+     - 30.156 mW, 0.951 mW under ``power_a``
+   * - ``metal.rst``, first metal stage of the final 1.3 build
+     - metal revision stage on the 1.3 ECO database
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - stopped: ``_06736_ does not feed the load enable``, the nets of an intermediate netlist
+   * - ``metal.rst``, first whole run of the 1.3 metal revision
+     - metal revision, whole sign-off run with ``--record``
+     - 0.643
+     - 0
+     - 0.060
+     - 0
+     - 0
+     - ``SIGNOFF FAIL``: power and IR found no run ``test=workload``
+   * - ``power.rst`` (commit 6bd1eba, built at a5cbf40)
+     - frozen database, whole sign-off run with ``--record``, ``SIGNOFF PASS``
+     - 0.885
+     - 0
+     - 0.081
+     - 0
+     - 0
+     - 36,829 function and 1,064 spare cells, 745,579; 29.680 mW
+   * - ``power.rst``, ``eco.rst`` (commit 6bd1eba, built at a5cbf40)
+     - ECO database, whole sign-off run with ``--record``, ``SIGNOFF PASS``
+     - 0.643
+     - 0
+     - 0.060
+     - 0
+     - 0
+     - 38,265 function and 1,064 spare cells, 769,485; 0 banned; 30.353 mW
+   * - ``power.rst``, ``metal.rst`` (commit 6bd1eba, built at a5cbf40)
+     - metal revision, whole sign-off run with ``--record``, ``SIGNOFF PASS``
+     - 0.643
+     - 0
+     - 0.060
+     - 0
+     - 0
+     - the ECO's cells, 3 spares used, 0 cells changed, 5 nets rerouted; 30.353 mW

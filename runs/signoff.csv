@@ -1,46 +1,46 @@
 name,figure,value
 valbonne_rng,bench_cycles_per_sample,3
-valbonne_rng,bench_search_cycles,12477
-valbonne_rng,cell_area_um2,732706
+valbonne_rng,bench_search_cycles,12417
+valbonne_rng,cell_area_um2,745579
 valbonne_rng,core_area_um2,3.45913e+06
 valbonne_rng,die_area_um2,3.54259e+06
 valbonne_rng,excepted_endpoints,10
 valbonne_rng,exceptions,8
-valbonne_rng,hold_slack_ns,0.071795
+valbonne_rng,hold_slack_ns,0.080523
 valbonne_rng,max_delays_ns,4
 valbonne_rng,period_ns,8.51
-valbonne_rng,power_mw,51.4541
-valbonne_rng,setup_slack_ns,0.972276
-valbonne_rng,synth_cells,29168
-valbonne_rng,timed_endpoints,28812
-valbonne_rng,wire_length_um,2.64848e+06
+valbonne_rng,power_mw,29.6805
+valbonne_rng,setup_slack_ns,0.885318
+valbonne_rng,synth_cells,29986
+valbonne_rng,timed_endpoints,30360
+valbonne_rng,wire_length_um,2.69798e+06
 valbonne_rng_eco,bench_cycles_per_sample,3
-valbonne_rng_eco,bench_search_cycles,12477
-valbonne_rng_eco,cell_area_um2,758134
+valbonne_rng_eco,bench_search_cycles,12417
+valbonne_rng_eco,cell_area_um2,769485
 valbonne_rng_eco,core_area_um2,3.45913e+06
 valbonne_rng_eco,die_area_um2,3.54259e+06
 valbonne_rng_eco,excepted_endpoints,10
 valbonne_rng_eco,exceptions,8
-valbonne_rng_eco,hold_slack_ns,0.079513
+valbonne_rng_eco,hold_slack_ns,0.05956
 valbonne_rng_eco,max_delays_ns,4
 valbonne_rng_eco,period_ns,8.51
-valbonne_rng_eco,power_mw,52.2426
-valbonne_rng_eco,setup_slack_ns,0.662909
-valbonne_rng_eco,synth_cells,29168
-valbonne_rng_eco,timed_endpoints,28812
-valbonne_rng_eco,wire_length_um,2.68093e+06
+valbonne_rng_eco,power_mw,30.3531
+valbonne_rng_eco,setup_slack_ns,0.643309
+valbonne_rng_eco,synth_cells,29986
+valbonne_rng_eco,timed_endpoints,30360
+valbonne_rng_eco,wire_length_um,2.72984e+06
 valbonne_rng_metal,bench_cycles_per_sample,3
-valbonne_rng_metal,bench_search_cycles,12477
-valbonne_rng_metal,cell_area_um2,758134
+valbonne_rng_metal,bench_search_cycles,12417
+valbonne_rng_metal,cell_area_um2,769485
 valbonne_rng_metal,core_area_um2,3.45913e+06
 valbonne_rng_metal,die_area_um2,3.54259e+06
 valbonne_rng_metal,excepted_endpoints,10
 valbonne_rng_metal,exceptions,8
-valbonne_rng_metal,hold_slack_ns,0.079575
+valbonne_rng_metal,hold_slack_ns,0.05956
 valbonne_rng_metal,max_delays_ns,4
 valbonne_rng_metal,period_ns,8.51
-valbonne_rng_metal,power_mw,52.243
-valbonne_rng_metal,setup_slack_ns,0.662854
-valbonne_rng_metal,synth_cells,29601
-valbonne_rng_metal,timed_endpoints,28812
-valbonne_rng_metal,wire_length_um,2.68109e+06
+valbonne_rng_metal,power_mw,30.353
+valbonne_rng_metal,setup_slack_ns,0.643309
+valbonne_rng_metal,synth_cells,30399
+valbonne_rng_metal,timed_endpoints,30360
+valbonne_rng_metal,wire_length_um,2.72999e+06
