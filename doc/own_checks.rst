@@ -429,3 +429,23 @@ frozen DEF with the ECO DEF, fill left out. A macro, and a cell that kept its ma
 move. A cell resized from drive 1 is wider and may move to the nearest free sites, so resized
 cells are only counted. The case ``tests/cases/placement_moved.def`` moves one NAND gate of
 ``tests/cases/hold_heavy.def`` by one site, and the check fails.
+
+SRAM energy from counted accesses
+---------------------------------
+
+Sign-off's power figure weighs each state of an SRAM's MEN, WEN and REN pins by the product of
+their duty cycles, as if the pins were independent, which understates the SRAMs when the enables
+move together. ``make macro-energy`` runs the bench's workload on the RTL with a monitor bound
+into the three SRAM wrappers (``tests/power/macro_monitor.sv``), which counts every rising edge of
+each macro's clock by the state of its pins, and ``scripts/macro_energy.py`` prices each count at
+the rise energy of the clock pin's ``internal_power`` group whose ``when`` condition the state
+meets, in the typical Liberty of the macro. It prints each macro's counted power beside sign-off's
+figure from a run's ``power/instances.tsv``. It judges no target, and stands beside the power goal
+as the figure for the chip's budget (``runs/power.rst``). ``make macro-energy-bad`` feeds it nine
+small cases, among them a state that no ``when`` group matches, a missing Liberty file, an
+unparsed line, an unknown enable after a known state and an instance missing from the power
+table, and each must be refused with its message.
+
+The power breakdown (``make power-breakdown``) is described in ``runs/power.rst``; its bad cases
+(``make power-breakdown-bad``) are a cell in a combinational loop, a cell whose output drives
+nothing and a power table without a column.
