@@ -131,7 +131,7 @@ Results
 
 The figures below come from the frozen database ``build/flow/final.def`` (DEF sha256
 a10ad13a27088ed6) and the ECO database ``build/eco/final.def`` (DEF sha256 42996f670f8c7b38), built
-at commit ebde6ad-dirty.
+at commit 6588c85.
 
 .. list-table::
    :header-rows: 1
@@ -244,21 +244,22 @@ checks 6 s. Two runs on the same inputs gave the same DEF, byte for byte.
 Sign-off
 --------
 
-The whole run of ``signoff/valbonne_rng_eco.toml`` on this database ended ``SIGNOFF PASS
-valbonne_rng_eco: 31 passed`` (levels, faults and record not applicable; ``--record`` wrote the
-figures to ``runs/signoff.csv``). It reads the database with the updated kit's LEF as its
-platform, the updated Liberty at each corner and the raised-capacitance rules, so a banned
-instance would have no LEF or Liberty. Its frozen comparison reads the frozen DEF with each banned
-master renamed to its replacement (``scripts/eco_reference.py``), because the updated LEF has no
-banned cell, and found the logic (sizes and buffers only), ports, pins, pin order, outline, clock
-tree and the TopMetal1 grid unchanged. For the same reason its figures count
-``cells_resized 0``: a resized cell has the same master in both DEFs that it compares. The 8,220
-resized cells of `Results`_ come from comparing the real frozen DEF with the ECO's, and the own
-checks stand for the placement that sign-off does not keep.
+The whole run of ``signoff/valbonne_rng_eco.toml`` with ``--record`` on the ECO database of
+release 1.3 (DEF sha256 42996f670f8c7b38) ended ``SIGNOFF PASS valbonne_rng_eco: 31 passed``, and
+the release run of ``runs/release.rst`` gave the same DEF and the same verdict. It reads the
+database with the updated kit's LEF as its platform, the updated Liberty at each corner and the
+raised-capacitance rules, so a banned instance would have no LEF or Liberty. Its frozen comparison
+reads the frozen DEF with each banned master renamed to its replacement
+(``scripts/eco_reference.py``), because the updated LEF has no banned cell, and found the logic
+(sizes and buffers only), ports, pins, pin order, outline, clock tree and the TopMetal1 grid
+unchanged. For the same reason its figures count ``cells_resized 0``: a resized cell has the same
+master in both DEFs that it compares. The 8,169 resized cells of `Results`_ come from comparing the
+real frozen DEF with the ECO's, and the own checks stand for the placement that sign-off does not
+keep. From the release run's ``report.json`` and log:
 
 ::
 
-   cells_added 1573   cells_removed 0   cells_resized 0   cells_moved 3653   nets_rerouted 13221
+   cells_added 1436   cells_removed 0   cells_resized 0   cells_moved 3517   nets_rerouted 13063
 
 ::
 
@@ -267,18 +268,19 @@ checks stand for the placement that sign-off does not keep.
    PASS  electrical   19 of 19 items passed
    PASS  drc          3 of 3 items passed
    PASS  lvs          12 of 12 items passed
-   SIGNOFF PASS valbonne_rng_eco: 31 passed; not applicable: levels, faults, record
+   PASS  power        3 of 3 items passed
+   SIGNOFF PASS valbonne_rng_eco: 31 passed; not applicable: lock, levels, faults
 
-Setup slack is 0.681 ns at the slow corner, hold slack 0.103 ns at the fast corner in both modes,
-the static IR drop 0.123%, power 49.8 mW. The own checks on the same database read an insertion
-delay of 2.173 ns, a skew of 0.465 ns over every sink, hold cells at 3.02% of the cell area, every
-port isolated by its own buffer, no
-banned instance, no change to the grid's 52,224 supply shapes, and no macro or unresized cell
+Setup slack is 0.643 ns at the slow corner, hold slack 0.088 ns (func) and 0.060 ns (shift) at the
+fast corner, the static IR drop 0.098% (VDD) and 0.106% (VSS), power 30.353 mW on the bench
+workload. The own checks on the same database read an insertion delay of 2.345 ns, a skew of
+0.513 ns over every sink, hold cells at 2.87% of the cell area, every port isolated by its own
+buffer, no banned instance, no change to the grid's supply shapes, and no macro or unresized cell
 moved.
 
 Not checked
 -----------
 
-Scan shift is timed (hold slack 0.103 ns at the fast corner in sign-off) but was not repaired by
+Scan shift is timed (hold slack 0.060 ns at the fast corner in sign-off) but was not repaired by
 the stage, which found nothing to repair. The kit's extra DRC rules were left out of the ECO's
 sign-off, as for the frozen database, and the density rules belong to the filled chip.

@@ -313,3 +313,11 @@ with ideal clocks.
      - 0
      - 0
      - the ECO's cells, 3 spares used, 0 cells changed, 5 nets rerouted; 30.353 mW
+   * - ``release.rst``, release 1.3 (commit 6588c85)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, three ``SIGNOFF PASS``
+     - 0.885 frozen, 0.643 ECO and metal
+     - 0
+     - 0.081 frozen, 0.060 ECO and metal
+     - 0
+     - 0
+     - 36,829 and 38,265 function cells, 1,064 spares; same DEFs as recorded; 29.680, 30.353 and 30.353 mW; checkout unchanged

@@ -1,6 +1,104 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 6588c85. It lowers the block's power on the bench workload at the same
+function, clock, outline and targets (``runs/power.rst``), and takes the kit-update ECO and the
+metal revision again on the new frozen database (``runs/eco.rst``, ``runs/metal.rst``). A clean
+clone of it, with an empty home folder, ran::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+which synthesized the RTL, built the frozen database, the ECO and the metal revision with the
+patched copy and its reference netlist, their views and view checks, ran the sign-off command
+with the release bars on each and the own checks, and compared the ECO and metal records with
+the committed ones. It took 44 minutes on 15 cores (01:54 to 02:38 on 2026-12-22), beside a DRC
+run of seven threads from 02:00, and ended with exit code 0:
+
+::
+
+   check-views: PASS   (three levels)
+   SIGNOFF PASS valbonne_rng: 30 passed; not applicable: lock, frozen, levels, faults
+   records: runs/eco_changes.txt and the figures of runs/eco.rst match this build (the building commit aside)
+   SIGNOFF PASS valbonne_rng_eco: 31 passed; not applicable: lock, levels, faults
+   SIGNOFF PASS valbonne_rng_metal: 31 passed; not applicable: lock, levels, faults
+   records: runs/metal_changes.txt and the figures of runs/metal.rst match this build (the building commit aside)
+   make signoff left the checkout as it found it
+
+``git status`` in the clone was empty afterwards. Each ``report.json`` has ``"release": true``
+and an empty ``not_run`` list. The lock check has nothing to compare in a clone outside the
+project's work area and was run in the recorded runs of ``runs/power.rst``. The three runs
+compared their figures with ``runs/signoff.csv`` (record: 17 of 17 items passed on each) and the
+committed views with the rebuilt ones. Every own check passed, and every bad case was refused (35
+``OWN bad`` lines, the banned-cell netlist and the ID reads of the metal revision's copy). The
+DEFs of the three levels are byte for byte those of the recorded runs (sha256 below, as in
+``runs/frozen_def.sha256``, ``runs/eco_def.sha256`` and ``runs/metal.rst``), and every figure
+below equals the README's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO
+     - Metal revision
+   * - Power, bench workload (mW)
+     - 29.680
+     - 30.353
+     - 30.353
+   * - Setup WNS, slow (ns)
+     - 0.8853
+     - 0.6433
+     - 0.6433
+   * - Hold WNS, fast, func / shift (ns)
+     - 0.1012 / 0.0805
+     - 0.0881 / 0.0596
+     - 0.0881 / 0.0596
+   * - Shift setup WNS, slow (ns)
+     - 18.488
+     - 18.439
+     - 18.439
+   * - Static IR drop, VDD / VSS
+     - 0.097% / 0.100%
+     - 0.098% / 0.106%
+     - 0.098% / 0.106%
+   * - Longest search (cycles), cycles per sample
+     - 12,417; 3.000
+     - 12,417; 3.000
+     - 12,417; 3.000
+   * - Placed cells, function and spare
+     - 36,829 and 1,064
+     - 38,265 and 1,064
+     - 38,265 and 1,064
+   * - Cells added, removed, resized, moved; nets rerouted (sign-off)
+     - not applicable
+     - 1,436, 0, 0, 3,517; 13,063
+     - 0, 0, 0, 0; 5
+   * - Clock insertion, skew (own, ns)
+     - 2.297, 0.486
+     - 2.345, 0.513
+     - 2.345, 0.513
+   * - Hold buffers (own, share of cell area)
+     - 1.53%
+     - 2.87%
+     - 2.87%
+   * - Spare reach (own, um)
+     - 182.5
+     - 182.5
+     - 182.5
+   * - DEF sha256
+     - a10ad13a27088ed6
+     - 42996f670f8c7b38
+     - 3bec7c926d352348
+
+The ECO's ``cells_resized`` is 0 for the reason given under release 1.2; its own record counts
+8,169 resized cells. Commits after 6588c85 add records and documents only.
+
+A clean clone of 6588c85 with an empty home folder also ran ``.ci/run`` (``make ci`` with
+``THREADS=4``): exit code 0 in 4 min 48 s.
+
 Release 1.2
 -----------
 

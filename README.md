@@ -14,14 +14,16 @@ database.
 
 ## Targets and results
 
-Release 1.3 is the commit that `runs/release.rst` names. It lowers the block's power on the bench workload from
+Release 1.3 is commit `6588c85`, whose release run from a clean clone ended `SIGNOFF PASS` on
+all three levels (`runs/release.rst`). It lowers the block's power on the bench workload from
 51.5 mW to 29.7 mW (frozen) and from 52.2 mW to 30.4 mW (ECO and metal revision), against the
 goal of 44.0 mW at every level, at the same function, clock, outline and targets. Release 1.2
 (commit `2e53059`), 1.1 (`8f896e2`) and 1.0 (`a16ef60`) can each be rebuilt by `make signoff`
 at their commit, and each is checked against the limits of its own commit. The figures below come
 from the whole sign-off runs with `--record` of the three levels of 1.3, all ending `SIGNOFF PASS`
 (`runs/signoff.csv`, `runs/power.rst`, `runs/eco.rst`, `runs/metal.rst`), and from the own checks
-on the same layouts, built at commit a5cbf40 with the metal revision's bench copy of 6bd1eba.
+on the same layouts, built at commit a5cbf40 with the metal revision's bench copy of 6bd1eba; the
+release run at 6588c85 rebuilt the same three DEFs, byte for byte, with the same figures.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV for setup, at the slow
 and fast corners for hold, on extracted parasitics; the ECO's and the metal revision's with Metal2
 to Metal5 capacitance raised by 10%. Figures marked "own" come from the project's own checks
