@@ -6,7 +6,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci model-tests unit-tests vectors-check bench-bad function-checks equivalence-placed early
 
 # the landing checks, in the order of their cost
-ci: model-tests unit-tests vectors-check bench-bad kit-update-bad check-views-bad function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad drc-extra-bad power-breakdown-bad macro-energy-bad router-report-bad equivalence-placed early
+ci: model-tests unit-tests search-idle-bad vectors-check bench-bad kit-update-bad check-views-bad function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad drc-extra-bad power-breakdown-bad macro-energy-bad router-report-bad equivalence-placed early
 
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -18,6 +18,21 @@ unit-tests:
 	sh tests/unit/control/run.sh
 	sh tests/unit/fold_lane/run.sh
 	sh tests/unit/handover/run.sh
+
+# The search bench must refuse a copy of the RTL whose write registers clear a bit whenever they
+# hold: only the address pins of idle spectrum macros differ, in the transform passes.
+SEARCH_IDLE_BAD = build/search_idle_bad
+.PHONY: search-idle-bad
+search-idle-bad:
+	rm -rf $(SEARCH_IDLE_BAD)
+	mkdir -p $(SEARCH_IDLE_BAD)/tree/tests/unit
+	cp -r rtl $(SEARCH_IDLE_BAD)/tree/
+	cp -r tests/unit/search $(SEARCH_IDLE_BAD)/tree/tests/unit/
+	patch -p1 -s -d $(SEARCH_IDLE_BAD)/tree -i $(CURDIR)/tests/cases/search_write_hold.patch
+	if sh $(SEARCH_IDLE_BAD)/tree/tests/unit/search/run.sh 18 > $(SEARCH_IDLE_BAD)/run.log 2>&1; then \
+	  echo "search_write_hold passed the search bench"; exit 1; fi
+	grep -m 1 "idle spectrum macro cycles in the transform passes with moved address pins" $(SEARCH_IDLE_BAD)/run.log
+	@echo "search_write_hold refused by the idle-pin check, as expected"
 
 # the committed vectors must be what the model gives now
 vectors-check:

@@ -1026,6 +1026,8 @@ Most of the power follows the search engine. The design keeps it low as follows.
   that uses it.
 * An SRAM is enabled only in a cycle whose read or write is used, and its WEN and REN pins are low
   in every other cycle. A fold lane does not read a bin whose kept sum it takes.
+  In the transform passes the write registers hold between writes, so a spectrum bank that is
+  not enabled keeps its address pins still unless the engine writes in that cycle.
 * Registers that hold work only now and then load under an enable, so that synthesis puts them
   behind a register-bank gate: the SRAM capture registers, the fold lanes' pipelines and the
   butterfly's stage registers, whose operands stay still between butterflies.

@@ -523,8 +523,13 @@ Not done
   macros' input pins, which sign-off counts (a few uW a macro).
 - Mutant 28 of sign-off's draw survives (``u_search.write_word1[7]`` stuck at 0 in the hold path of
   the transform writes): it changes only the write address that a spectrum macro's address pins
-  show while the macro is not enabled. Sign-off sets such mutants aside by rule, but kept this one;
-  no test at the ports or of the macros' contents can see it.
+  show while the macro is not enabled. Sign-off sets such mutants aside by rule, but kept this one,
+  and no test at the ports or of the macros' contents can see it. The search engine's unit bench
+  (``tests/unit/search``) now counts, in the transform passes, the cycles in which a macro that was
+  not enabled in the last cycle and is not enabled now shows a new address while nothing is
+  written. The design gives none in any search of the bench; the mutant, applied to a copy of the
+  RTL by ``make search-idle-bad``, gives 1,537 in every search, and the bench fails. Sign-off's
+  mutant check runs the locked bench and still lists the survivor.
 
 Runs
 ----

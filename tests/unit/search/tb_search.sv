@@ -181,6 +181,7 @@ module tb_search #(
   assign spectrum_ren = {dut.u_spec_b1.ren, dut.u_spec_b0.ren, dut.u_spec_a1.ren, dut.u_spec_a0.ren};
   assign spectrum_read = spectrum_men & spectrum_ren & ~spectrum_wen;
   assign spectrum_write = spectrum_men & spectrum_wen;
+  assign spectrum_addr = '{dut.u_spec_a0.addr, dut.u_spec_a1.addr, dut.u_spec_b0.addr, dut.u_spec_b1.addr};
   assign twiddle_read = dut.u_twiddle.u_table.men && dut.u_twiddle.u_table.ren && !dut.u_twiddle.u_table.wen;
 
   string       macro_name [4] = '{"a0", "a1", "b0", "b1"};
@@ -198,6 +199,13 @@ module tb_search #(
   int          idle_enables = 0;
   int          read_write_cycles = 0;
   int          both_buffer_cycles = 0;
+  // In the transform passes an idle bank's address pins keep their value from one idle cycle to
+  // the next unless the engine writes in that cycle, so that idle macros' inputs stay still.
+  logic [8:0]  spectrum_addr [4];
+  logic [8:0]  spectrum_addr_last [4];
+  logic [3:0]  spectrum_men_last = 4'd0;
+  bit          transform_last = 1'b0;
+  int          idle_address_moves = 0;
   int          searches_off = 0;
   int          idle_accesses = 0;
   int          searches_counted = 0;
@@ -281,6 +289,7 @@ module tb_search #(
     access_cycles = 0;
     idle_enables = 0;
     read_write_cycles = 0;
+    idle_address_moves = 0;
     both_buffer_cycles = 0;
   endtask
 
@@ -310,6 +319,11 @@ module tb_search #(
     if (idle_enables + read_write_cycles + both_buffer_cycles != 0) begin
       $display("ERROR search %0d: %0d macro cycles enabled with neither read nor write, %0d with both, %0d cycles %s",
                index, idle_enables, read_write_cycles, both_buffer_cycles, "reading both buffers");
+      off = 1'b1;
+    end
+    if (idle_address_moves != 0) begin
+      $display("ERROR search %0d: %0d idle spectrum macro cycles in the transform passes with moved address pins %s",
+               index, idle_address_moves, "and no write");
       off = 1'b1;
     end
     if (passes_seen != 12) begin
@@ -361,6 +375,16 @@ module tb_search #(
       idle_enables += $countones(spectrum_men & ~spectrum_wen & ~spectrum_ren);
       read_write_cycles += $countones(spectrum_men & spectrum_wen & spectrum_ren);
       both_buffer_cycles += spectrum_read[1:0] != 2'b00 && spectrum_read[3:2] != 2'b00;
+      if (dut.pass_transform && transform_last && spectrum_write == 4'd0) begin
+        for (int macro = 0; macro < 4; macro++) begin
+          if (!spectrum_men[macro] && !spectrum_men_last[macro] && spectrum_addr[macro] != spectrum_addr_last[macro]) begin
+            idle_address_moves++;
+          end
+        end
+      end
+      transform_last = dut.pass_transform;
+      spectrum_men_last = spectrum_men;
+      spectrum_addr_last = spectrum_addr;
 
       // a pass begins where the other buffer is read
       if (spectrum_read != 4'd0) begin
