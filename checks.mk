@@ -6,7 +6,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci model-tests unit-tests vectors-check bench-bad function-checks equivalence-placed early
 
 # the landing checks, in the order of their cost
-ci: model-tests unit-tests search-idle-bad vectors-check bench-bad kit-update-bad check-views-bad function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad drc-extra-bad power-breakdown-bad macro-energy-bad router-report-bad equivalence-placed early
+ci: model-tests unit-tests search-idle-bad channel-reset-bad vectors-check bench-bad kit-update-bad check-views-bad function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad drc-extra-bad power-breakdown-bad macro-energy-bad router-report-bad equivalence-placed early
 
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -33,6 +33,21 @@ search-idle-bad:
 	  echo "search_write_hold passed the search bench"; exit 1; fi
 	grep -m 1 "idle spectrum macro cycles in the transform passes with moved address pins" $(SEARCH_IDLE_BAD)/run.log
 	@echo "search_write_hold refused by the idle-pin check, as expected"
+
+# The channel bench must refuse a copy of the RTL whose epoch register loads the strobe in reset:
+# the register is read only in states that a reset leaves, so only its reset check sees it.
+CHANNEL_RESET_BAD = build/channel_reset_bad
+.PHONY: channel-reset-bad
+channel-reset-bad:
+	rm -rf $(CHANNEL_RESET_BAD)
+	mkdir -p $(CHANNEL_RESET_BAD)/tree/tests/unit
+	cp -r rtl model $(CHANNEL_RESET_BAD)/tree/
+	cp -r tests/unit/channel $(CHANNEL_RESET_BAD)/tree/tests/unit/
+	patch -p1 -s -d $(CHANNEL_RESET_BAD)/tree -i $(CURDIR)/tests/cases/channel_epoch_no_reset.patch
+	if sh $(CHANNEL_RESET_BAD)/tree/tests/unit/channel/run.sh > $(CHANNEL_RESET_BAD)/run.log 2>&1; then \
+	  echo "channel_epoch_no_reset passed the channel bench"; exit 1; fi
+	grep -m 1 "epoch register in reset is 0*1, expected 0*$$" $(CHANNEL_RESET_BAD)/run.log
+	@echo "channel_epoch_no_reset refused by the reset check, as expected"
 
 # the committed vectors must be what the model gives now
 vectors-check:

@@ -28,6 +28,7 @@ module tb_channel;
   logic [7:0]  lag_value;
   logic        rec_grant = 1'b0;
   logic        rec_drop = 1'b0;
+  logic        epoch_held = 1'b0;
 
   logic        busy;
   logic [2:0]  state;
@@ -71,7 +72,7 @@ module tb_channel;
     .dm_sample     (row[57:48]),
     .dm_valid      (row[60]),
     .dm_rate       (row[31:0]),
-    .dm_epoch      (row[61]),
+    .dm_epoch      (row[61] | epoch_held),
     .enable        (1'b1),
     .code_sel      (config_word[5][0]),
     .nominal       (config_word[0]),
@@ -219,6 +220,15 @@ module tb_channel;
     check("overrun pulses", 64'(overruns), 64'(config_word[17]));
     check("lowprompt pulses", 64'(lowprompts), 64'(config_word[18]));
     check("state", 64'(state), 64'(config_word[19]));
+    // A core reset clears the west input registers that have a reset, with the epoch strobe held
+    // high across it, as every register returns to its reset value (specification, Resets).
+    epoch_held <= 1'b1;
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (2) @(posedge clk);
+    #1;
+    check("epoch register in reset", 64'(dut.in_epoch), 64'd0);
+    check("valid register in reset", 64'(dut.in_valid), 64'd0);
     $display("%s: %0d checks, %0d errors", name, checks, errors);
     if (errors != 0)
       $error("%s failed", name);

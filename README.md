@@ -100,12 +100,15 @@ Open:
 - The register file's 237 registers (1.2 mW) and the 152 spare flops (0.8 mW) are still clocked in
   every cycle: synthesis infers no gate for the register file in the flat build, and neither was
   needed for the goal.
-- Mutant 28 (`u_search.write_word1[7]` stuck at 0 in the hold path of the transform writes)
-  survives sign-off's mutant check, besides `u_ch1.in_epoch` not reset: it changes only the address
-  that an idle spectrum macro's pins show, which the locked bench cannot see at the ports. The
-  search engine's unit bench checks that in the transform passes an idle macro's address pins keep
-  their value unless the engine writes, and refuses the mutant (`make search-idle-bad`, in
-  `make ci`); sign-off still lists it, since its check runs the locked bench only.
+- Two mutants survive sign-off's mutant check, which runs the locked bench: mutant 4
+  (`u_ch1.in_epoch` not reset) and mutant 28 (`u_search.write_word1[7]` stuck at 0 in the hold
+  path of the transform writes). The first changes a register only in states that a reset leaves,
+  the second only the address that an idle spectrum macro's pins show, so neither is visible at
+  the ports. The unit benches now see both: the channel bench checks the west input registers in
+  a reset with the epoch strobe held high, and the search bench checks that in the transform
+  passes an idle macro's address pins keep their value unless the engine writes. Each refuses its
+  mutant, applied to a copy of the RTL (`make channel-reset-bad`, `make search-idle-bad`, both in
+  `make ci`); sign-off still lists the two.
 - The placed count is 36,829 function cells in the frozen database and 38,265 after the ECO,
   against the first plan's 31,000, and 1,064 spare cells on top, 2.9% of the placed cells against
   the 2% first expected (`runs/spares.rst`).
@@ -124,8 +127,8 @@ Open:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the reference
-model's tests, the unit benches and the bad case of the search bench's idle-pin check, a check that the committed bench vectors are what the model
-gives now, the bad cases of the bench, the kit derivation and the view check, the sign-off
+model's tests, the unit benches and the bad cases of their reset and idle-pin checks, a check
+that the committed bench vectors are what the model gives now, the bad cases of the bench, the kit derivation and the view check, the sign-off
 command's function checks (lock, design, bench, coverage, mutants), the layout flow through global
 placement with the floorplan, scan, port and spare checks and their bad cases, the register query
 of the clock stage on a tied spare clock, the bad cases of the power breakdown, the SRAM access
