@@ -94,7 +94,8 @@ below equals the README's.
      - 3bec7c926d352348
 
 The ECO's ``cells_resized`` is 0 for the reason given under release 1.2; its own record counts
-8,169 resized cells. Commits after 6588c85 add records and documents only.
+8,169 resized cells. Commits after 6588c85 add records, documents and unit-bench checks with
+their bad cases; none changes the RTL, the bench of ``tb/``, the constraints or the flow.
 
 A clean clone of 6588c85 with an empty home folder also ran ``.ci/run`` (``make ci`` with
 ``THREADS=4``): exit code 0 in 4 min 48 s.
