@@ -194,3 +194,41 @@ It gives no marker either, and the same 48,361 markers of the cut in the windows
 Not run on release 1.2: the extra rules on the frozen GDS, which differs from the ECO's in every
 cell that the ECO resized or added; ``make drc-full``; and the density rules.
 Sign-off's own DRC run gave 0 markers on each of the three levels.
+
+Extra rules on release 1.3
+--------------------------
+
+The frozen and ECO GDS of release 1.3 are those of the release run of ``runs/release.rst``
+(commit 6588c85; frozen DEF sha256 a10ad13a27088ed6, ECO DEF 42996f670f8c7b38, the DEFs of the
+recorded runs), copied out of its build. ``make drc-extra`` ran on each with the settings above
+and ``DRC_EXTRA_JOBS=7``, the frozen GDS from 02:00 to 03:08 beside the release run and the ECO
+GDS, from 02:42 to 03:48, beside the frozen one:
+
+::
+
+   frozen.gds: 2372.64 x 1493.10 um, 6 x 4 windows of 395.44 x 373.28 um with a 50.0 um border, 272 rules
+   7 windows at a time, 1 threads each, tiles of 700.0 um with a 30.0 um border, bound 10800 s
+   valbonne_rng_r2c4              10036953 shapes  exit   0  wall    1502 s  cpu    1498 s  peak    3945 MB
+   every window ran all 272 rules in tiling mode
+   wall 4118 s, processor 22720 s, largest window peak 3945 MB, peak of the running windows together 14613 MB
+   DRC markers 0 in 1 reports
+   46321 markers in 24 window reports, the farthest 0.515 um from its window's outline
+
+   eco.gds: 2372.64 x 1493.10 um, 6 x 4 windows of 395.44 x 373.28 um with a 50.0 um border, 272 rules
+   7 windows at a time, 1 threads each, tiles of 700.0 um with a 30.0 um border, bound 10800 s
+   valbonne_rng_r2c4              10042369 shapes  exit   0  wall    1504 s  cpu    1487 s  peak    3948 MB
+   every window ran all 272 rules in tiling mode
+   wall 3946 s, processor 21660 s, largest window peak 3948 MB, peak of the running windows together 14746 MB
+   DRC markers 0 in 1 reports
+   47287 markers in 24 window reports, the farthest 0.515 um from its window's outline
+
+Both merged reports hold no marker: the extra rules give none in the block's own layout or inside
+the SRAM layouts of either database. The windows' own reports hold 46,321 and 47,287 markers, all
+within 0.52 um of their window's outline, which come from the cut as before. The processor time of
+a window is about half that of the runs of 1.2 on the same settings; the largest window has the
+same shapes within 0.2%, and the runs of 1.2 shared the machine with more work.
+
+Not run on release 1.3: ``make drc-full`` (whose ordinary rules are those of sign-off's DRC
+check, 0 markers on each level) and the density rules. Sign-off's own DRC run gave 0 markers on
+each of the three levels.
+
