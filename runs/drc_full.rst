@@ -225,8 +225,9 @@ GDS, from 02:42 to 03:48, beside the frozen one:
 Both merged reports hold no marker: the extra rules give none in the block's own layout or inside
 the SRAM layouts of either database. The windows' own reports hold 46,321 and 47,287 markers, all
 within 0.52 um of their window's outline, which come from the cut as before. The processor time of
-a window is about half that of the runs of 1.2 on the same settings; the largest window has the
-same shapes within 0.2%, and the runs of 1.2 shared the machine with more work.
+a window is about half that of the runs of 1.2 on the same settings, although the largest window
+has the same shapes within 0.2%; the cause was not looked into, and each window's log shows all
+272 rules run.
 
 Not run on release 1.3: ``make drc-full`` (whose ordinary rules are those of sign-off's DRC
 check, 0 markers on each level) and the density rules. Sign-off's own DRC run gave 0 markers on
