@@ -58,7 +58,8 @@ to Metal5 capacitance raised by 10%. Figures marked "own" come from the project'
 The three levels of release 1.3 are signed off. The whole runs with `--record` ended `SIGNOFF
 PASS valbonne_rng: 30 passed`, `SIGNOFF PASS valbonne_rng_eco: 31 passed` and `SIGNOFF PASS
 valbonne_rng_metal: 31 passed`, the last two with the comparison with their start database. The
-own checks passed on the same layouts and refused every bad case. Every RTL change of 1.3 names
+own checks passed on the same layouts and refused every bad case. The release run from a clean
+clone of 6588c85 ended with the same three verdicts and the same DEFs. Every RTL change of 1.3 names
 the breakdown that motivated it in its commit message.
 
 Since 1.2 (`runs/power.rst`, findings DR-19 to DR-22 in `doc/design_review.rst`):
@@ -102,8 +103,8 @@ Open:
   needed for the goal.
 - Two mutants survive sign-off's mutant check, which runs the locked bench: mutant 4
   (`u_ch1.in_epoch` not reset) and mutant 28 (`u_search.write_word1[7]` stuck at 0 in the hold
-  path of the transform writes). The first changes a register only in states that a reset leaves,
-  the second only the address that an idle spectrum macro's pins show, so neither is visible at
+  path of the transform writes). The first changes a register only while the reset holds, and the
+  register is read only in states that a reset leaves; the second changes only the address that an idle spectrum macro's pins show, so neither is visible at
   the ports. The unit benches now see both: the channel bench checks the west input registers in
   a reset with the epoch strobe held high, and the search bench checks that in the transform
   passes an idle macro's address pins keep their value unless the engine writes. Each refuses its
@@ -115,7 +116,9 @@ Open:
 - The static IR drop is computed with the block fed over all of its TopMetal1 straps, which
   stands for the chip's grid above them; the chip's share of the 3% is not known here.
 - The kit's whole DRC deck without density rules (`make drc-full`) was last run on the release 1.0
-  frozen GDS; the density rules belong to the filled chip and were not run on the block.
+  frozen GDS. Its ordinary rules are those of sign-off's DRC check, and its extra rules ran in
+  tiling mode (`make drc-extra`) on 1.3; the density rules belong to the filled chip and were not
+  run on the block.
 - The timing models' setup of `s_axi_arvalid`, `s_axi_awvalid` and `s_axi_wvalid` reads 2.5 to
   4.4 ps later than the timer (pessimistic), for a reason not found; `make check-views` allows
   those three figures 5 ps by name.
