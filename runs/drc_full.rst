@@ -229,6 +229,23 @@ a window is about half that of the runs of 1.2 on the same settings, although th
 has the same shapes within 0.2%; the cause was not looked into, and each window's log shows all
 272 rules run.
 
+The metal revision's GDS of the same release run (DEF sha256 3bec7c926d352348) ran afterwards,
+from 03:22 to 04:26 (``make drc-extra`` in another clean clone, at bab3c4e, whose DRC
+scripts are those of 6588c85), beside the ECO run for its first 26 minutes:
+
+::
+
+   metal.gds: 2372.64 x 1493.10 um, 6 x 4 windows of 395.44 x 373.28 um with a 50.0 um border, 272 rules
+   7 windows at a time, 1 threads each, tiles of 700.0 um with a 30.0 um border, bound 10800 s
+   valbonne_rng_r2c4              10042369 shapes  exit   0  wall    1442 s  cpu    1437 s  peak    3981 MB
+   every window ran all 272 rules in tiling mode
+   wall 3831 s, processor 21142 s, largest window peak 3981 MB, peak of the running windows together 14627 MB
+   DRC markers 0 in 1 reports
+   47287 markers in 24 window reports, the farthest 0.515 um from its window's outline
+
+It gives no marker either: the spare cells, their tie and the five rewired nets of the revision
+add none.
+
 Not run on release 1.3: ``make drc-full`` (whose ordinary rules are those of sign-off's DRC
 check, 0 markers on each level) and the density rules. Sign-off's own DRC run gave 0 markers on
 each of the three levels.

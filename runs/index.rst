@@ -322,10 +322,10 @@ with ideal clocks.
      - 0
      - 36,829 and 38,265 function cells, 1,064 spares; same DEFs as recorded; 29.680, 30.353 and 30.353 mW; checkout unchanged
    * - ``drc_full.rst``, extra rules on release 1.3
-     - kit's extra rules in tiling mode on the frozen and ECO GDS of the release run
+     - kit's extra rules in tiling mode on the frozen, ECO and metal GDS of the release run
      - not timed
      - not timed
      - not timed
      - not routed here
-     - 0 and 0, in 69 min and 66 min
-     - frozen DEF a10ad13a, ECO DEF 42996f67
+     - 0, 0 and 0, in 69, 66 and 64 min
+     - frozen DEF a10ad13a, ECO DEF 42996f67, metal DEF 3bec7c92

@@ -51,7 +51,7 @@ to Metal5 capacitance raised by 10%. Figures marked "own" come from the project'
 | Banned cells of the later kit | none in the ECO database | 8,169 (census in `build/flow/reports/census.rpt`) | 0 (own) | 0 (own) |
 | `ID` | 0x524E4701 in the base layers, 0x524E4702 in the metal revision | 0x524E4701 (bench) | 0x524E4701 (bench) | 0x524E4702 (bench, RTL and netlist) |
 | DRC, LVS, antennas | clean | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations |
-| Kit's extra DRC rules | clean | 0 markers, all 272 rules in tiling mode (`runs/drc_full.rst`) | 0 markers | running on the metal GDS of the release build (1.2: 0 markers) |
+| Kit's extra DRC rules | clean | 0 markers, all 272 rules in tiling mode (`runs/drc_full.rst`) | 0 markers | 0 markers |
 
 ## Status
 
