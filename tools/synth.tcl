@@ -27,7 +27,11 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -shared
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
 # constraints
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+set sdc constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesis takes inputs under set_max_delay for asynchronous and ignores case analysis, so the test_mode
 # bypass would carry rst_n and axi_rst_n to every clear pin and no enable would get a clock gate. Here

@@ -26,13 +26,17 @@ SYNTH_NETLIST = $(SYNTH_DIR)/valbonne_rng.v
 SYNTH_THREADS = 8
 # cells barred on top of those in synth.tcl, as a list of patterns
 SYNTH_EXCLUDED_CELLS ?=
+# constraints that set the clock, and the kit views read
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_TECH_LEF ?= $(TECH_LEF)
+SYNTH_SLOW_LIB ?= $(SLOW_LIB)
 
 .PHONY: synth equivalence
 
 synth: $(SYNTH_NETLIST)
 
 # rerun on a change of content, as the layout stages do
-$(SYNTH_DIR)/synth.key: tools/synth.tcl constraints/func.sdc $(RTL_FILES) FORCE
+$(SYNTH_DIR)/synth.key: tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) $(filter-out $(TECH_LEF) $(SLOW_LIB),$(SYNTH_TECH_LEF) $(SYNTH_SLOW_LIB)) FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(SYNTH_THREADS)'; $(if $(SYNTH_EXCLUDED_CELLS),echo '$(SYNTH_EXCLUDED_CELLS)';) } \
 	  | sha256sum > $@.new
@@ -40,7 +44,7 @@ $(SYNTH_DIR)/synth.key: tools/synth.tcl constraints/func.sdc $(RTL_FILES) FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.key
 	mkdir -p $(SYNTH_DIR)
-	TECH_LEF=$(TECH_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_SLOW_LIBS="$(SRAM_SLOW_LIBS)" \
+	TECH_LEF=$(SYNTH_TECH_LEF) SLOW_LIB=$(SYNTH_SLOW_LIB) SRAM_SLOW_LIBS="$(SRAM_SLOW_LIBS)" SYNTH_SDC=$(SYNTH_SDC) \
 	  $(if $(SYNTH_EXCLUDED_CELLS),SYNTH_EXCLUDED_CELLS="$(SYNTH_EXCLUDED_CELLS)") \
 	  gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(RTL_FILES) >$(SYNTH_DIR)/synth.log 2>&1 || \
 	  { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
