@@ -6,8 +6,13 @@ NETLIST ?= build/synth/valbonne_rng.v
 SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+# A level other than the base grade gives the folder of the settings that it changes, and the
+# kit files that it reads in place of the installed kit's.
+LEVEL_SETTINGS ?=
+LEVEL_KIT_FILES ?=
+level_settings = $(if $(LEVEL_SETTINGS),$(wildcard $(addprefix $(LEVEL_SETTINGS)/,$(addsuffix .tcl,$(1)))))
 FLOW_ENV = FLOW_BUILD=$(FLOW) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-  FLOW_HOOKS=$(FLOW_HOOKS)
+  FLOW_HOOKS=$(FLOW_HOOKS) $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS=$(LEVEL_SETTINGS) KIT_UPDATE=$(KIT_UPDATE))
 COMMON = flow/lib/common.tcl $(BLOCK)/setup.tcl
 
 .PHONY: floorplan place clock route gds final check-gds drc ci-place census check-floorplan check-floorplan-bad \
@@ -48,13 +53,20 @@ $(FLOW)/$(1).odb: $(FLOW)/$(1).key | $(3)
 	$$(FLOW_ENV) $$(PNR) $(BLOCK)/$(4).tcl > $(FLOW)/$(1).log 2>&1 || { tail -n 30 $(FLOW)/$(1).log; exit 1; }
 endef
 
-$(eval $(call stage,1_floorplan,$(NETLIST) $(SDC) $(COMMON) $(BLOCK)/floorplan.tcl $(BLOCK)/settings/floorplan.tcl,,floorplan))
-$(eval $(call stage,2_scan,$(FLOW)/1_floorplan.key $(BLOCK)/scan.tcl $(BLOCK)/settings/scan.tcl,$(FLOW)/1_floorplan.odb,scan))
-$(eval $(call stage,3_pdn,$(FLOW)/2_scan.key $(BLOCK)/pdn.tcl $(BLOCK)/settings/pdn.tcl,$(FLOW)/2_scan.odb,pdn))
-$(eval $(call stage,4_global_place,$(FLOW)/3_pdn.key $(BLOCK)/global_place.tcl $(BLOCK)/spares.tcl $(BLOCK)/settings/spares.tcl $(BLOCK)/stitch.tcl $(BLOCK)/ports.tcl $(BLOCK)/settings/floorplan.tcl $(BLOCK)/settings/scan.tcl $(BLOCK)/settings/place.tcl,$(FLOW)/3_pdn.odb,global_place))
-$(eval $(call stage,5_place,$(FLOW)/4_global_place.key $(BLOCK)/place.tcl $(BLOCK)/settings/place.tcl,$(FLOW)/4_global_place.odb,place))
-$(eval $(call stage,6_clock,$(FLOW)/5_place.key $(BLOCK)/clock.tcl $(BLOCK)/settings/clock.tcl,$(FLOW)/5_place.odb,clock))
-$(eval $(call stage,7_route,$(FLOW)/6_clock.key $(BLOCK)/route.tcl $(BLOCK)/settings/route.tcl,$(FLOW)/6_clock.odb,route))
+$(eval $(call stage,1_floorplan,$(NETLIST) $(SDC) $(COMMON) $(BLOCK)/floorplan.tcl $(BLOCK)/settings/floorplan.tcl \
+  $(call level_settings,kit floorplan) $(LEVEL_KIT_FILES),,floorplan))
+$(eval $(call stage,2_scan,$(FLOW)/1_floorplan.key $(BLOCK)/scan.tcl $(BLOCK)/settings/scan.tcl \
+  $(call level_settings,scan),$(FLOW)/1_floorplan.odb,scan))
+$(eval $(call stage,3_pdn,$(FLOW)/2_scan.key $(BLOCK)/pdn.tcl $(BLOCK)/settings/pdn.tcl \
+  $(call level_settings,pdn),$(FLOW)/2_scan.odb,pdn))
+$(eval $(call stage,4_global_place,$(FLOW)/3_pdn.key $(BLOCK)/global_place.tcl $(BLOCK)/spares.tcl $(BLOCK)/settings/spares.tcl $(BLOCK)/stitch.tcl $(BLOCK)/ports.tcl $(BLOCK)/settings/floorplan.tcl $(BLOCK)/settings/scan.tcl $(BLOCK)/settings/place.tcl \
+  $(call level_settings,spares place),$(FLOW)/3_pdn.odb,global_place))
+$(eval $(call stage,5_place,$(FLOW)/4_global_place.key $(BLOCK)/place.tcl $(BLOCK)/settings/place.tcl \
+  $(call level_settings,place),$(FLOW)/4_global_place.odb,place))
+$(eval $(call stage,6_clock,$(FLOW)/5_place.key $(BLOCK)/clock.tcl $(BLOCK)/settings/clock.tcl \
+  $(call level_settings,clock),$(FLOW)/5_place.odb,clock))
+$(eval $(call stage,7_route,$(FLOW)/6_clock.key $(BLOCK)/route.tcl $(BLOCK)/settings/route.tcl \
+  $(call level_settings,route),$(FLOW)/6_clock.odb,route))
 $(eval $(call stage,final,$(FLOW)/7_route.key $(BLOCK)/final.tcl scripts/scale_spef.py,$(FLOW)/7_route.odb,final))
 
 # GDS, streamed by KLayout from the routed DEF with the kit's cell and SRAM layouts
@@ -211,6 +223,7 @@ clean-flow:
 include kit.mk
 include eco.mk
 include metal.mk
+include fast.mk
 include handoff.mk
 include checks.mk
 include power.mk

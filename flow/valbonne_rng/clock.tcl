@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings/floorplan.tcl
-source [file dirname [info script]]/settings/pdn.tcl
-source [file dirname [info script]]/settings/clock.tcl
+flow_settings floorplan
+flow_settings pdn
+flow_settings clock
 
 flow_load 5_place 0 $::clock(corners)
 set_routing_layers -signal $::floorplan(signal_layers) -clock $::floorplan(signal_layers)

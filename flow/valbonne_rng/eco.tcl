@@ -1,9 +1,9 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings/floorplan.tcl
-source [file dirname [info script]]/settings/pdn.tcl
-source [file dirname [info script]]/settings/clock.tcl
-source [file dirname [info script]]/settings/route.tcl
-source [file dirname [info script]]/settings/eco.tcl
+flow_settings floorplan
+flow_settings pdn
+flow_settings clock
+flow_settings route
+flow_settings eco
 
 set reports $::flow(build)/reports
 set frozen_def $::env(FROZEN_DEF)

@@ -1,8 +1,8 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings/floorplan.tcl
-source [file dirname [info script]]/settings/pdn.tcl
-source [file dirname [info script]]/settings/clock.tcl
-source [file dirname [info script]]/settings/route.tcl
+flow_settings floorplan
+flow_settings pdn
+flow_settings clock
+flow_settings route
 
 flow_load 7_route 1 $::route(corners)
 set_routing_layers -signal $::floorplan(signal_layers) -clock $::floorplan(signal_layers)

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings/floorplan.tcl
+flow_settings floorplan
 
 flow_read_kit
 read_verilog $::flow(netlist)

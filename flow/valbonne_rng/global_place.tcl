@@ -1,9 +1,9 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings/floorplan.tcl
-source [file dirname [info script]]/settings/pdn.tcl
-source [file dirname [info script]]/settings/scan.tcl
-source [file dirname [info script]]/settings/place.tcl
-source [file dirname [info script]]/settings/spares.tcl
+flow_settings floorplan
+flow_settings pdn
+flow_settings scan
+flow_settings place
+flow_settings spares
 
 flow_load 3_pdn
 set_routing_layers -signal $::floorplan(signal_layers) -clock $::floorplan(signal_layers)

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings/route.tcl
+flow_settings route
 
 # The hand-off folder holds a copy of the database's DEF, and every session starts from it.
 set ::handoff(out) $::flow(build)

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/handoff.tcl
-source [file dirname [info script]]/settings/pdn.tcl
+flow_settings pdn
 
 handoff_load {}
 set block [ord::get_db_block]

@@ -1,11 +1,11 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings/floorplan.tcl
-source [file dirname [info script]]/settings/pdn.tcl
-source [file dirname [info script]]/settings/clock.tcl
-source [file dirname [info script]]/settings/route.tcl
-source [file dirname [info script]]/settings/eco.tcl
-source [file dirname [info script]]/settings/spares.tcl
-source [file dirname [info script]]/settings/metal.tcl
+flow_settings floorplan
+flow_settings pdn
+flow_settings clock
+flow_settings route
+flow_settings eco
+flow_settings spares
+flow_settings metal
 
 set reports $::flow(build)/reports
 set start_def $::env(START_DEF)

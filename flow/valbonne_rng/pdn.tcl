@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings/pdn.tcl
+flow_settings pdn
 
 flow_load 2_scan
 

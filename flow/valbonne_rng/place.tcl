@@ -1,8 +1,8 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings/floorplan.tcl
-source [file dirname [info script]]/settings/pdn.tcl
-source [file dirname [info script]]/settings/place.tcl
-source [file dirname [info script]]/settings/spares.tcl
+flow_settings floorplan
+flow_settings pdn
+flow_settings place
+flow_settings spares
 
 flow_load 4_global_place
 set_routing_layers -signal $::floorplan(signal_layers) -clock $::floorplan(signal_layers)

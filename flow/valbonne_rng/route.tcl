@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings/floorplan.tcl
-source [file dirname [info script]]/settings/pdn.tcl
-source [file dirname [info script]]/settings/route.tcl
+flow_settings floorplan
+flow_settings pdn
+flow_settings route
 
 flow_load 6_clock 1 $::route(corners)
 set_routing_layers -signal $::floorplan(signal_layers) -clock $::floorplan(signal_layers)

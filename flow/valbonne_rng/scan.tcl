@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings/scan.tcl
+flow_settings scan
 
 flow_load 1_floorplan
 set block [ord::get_db_block]

@@ -8,6 +8,22 @@ set ::flow(sdc) [expr {[info exists ::env(SDC)] ? $::env(SDC) : ""}]
 set ::flow(shift_sdc) [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : ""}]
 file mkdir $::flow(build)/reports
 
+# settings by stage
+# A level other than the base grade keeps only what it changes in a folder of its own, which is
+# read after the base grade's file of the same stage.
+set ::flow(settings) [file dirname [file normalize [info script]]]/settings
+set ::flow(level_settings) ""
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  set ::flow(level_settings) [file normalize $::env(LEVEL_SETTINGS)]
+}
+proc flow_settings {name} {
+  uplevel #0 [list source $::flow(settings)/$name.tcl]
+  set own $::flow(level_settings)/$name.tcl
+  if {$::flow(level_settings) ne "" && [file exists $own]} {
+    uplevel #0 [list source $own]
+  }
+}
+
 # kit views
 # The open flow's platform copies of the LEFs and Liberty are the ones that sign-off reads, and
 # they differ from the kit's own (TopMetal1 pitch, top via rules, an older revision of the cell and
@@ -54,6 +70,11 @@ set ::kit(rcx_rules) $platform/rcx_patterns.rules
 # GDS stream
 set ::kit(lyt) $platform/sg13g2.lyt
 set ::kit(layer_map) $platform/sg13g2.map
+
+# a level on another kit release names it in its own kit settings
+if {$::flow(level_settings) ne "" && [file exists $::flow(level_settings)/kit.tcl]} {
+  source $::flow(level_settings)/kit.tcl
+}
 
 set hook_dir [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : ""}]
 proc flow_hook {name} {

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/settings/route.tcl
+flow_settings route
 
 # scan shift, on the final database and its extraction
 flow_read_libs $::route(corners)

@@ -1,0 +1,29 @@
+# The 130 MHz grade, built from the RTL on the later kit release into its own folder. Its stages
+# are the base grade's, run with the grade's netlist, constraints, kit and the settings folder
+# that holds what the grade changes.
+
+FAST = build/fast
+FAST_SETTINGS = flow/valbonne_rng_fast/settings
+FAST_NETLIST = $(FAST)/synth/valbonne_rng.v
+FAST_SDC = constraints/fast/func.sdc
+FAST_KIT_FILES = $(addprefix $(KIT_UPDATE)/,sg13g2_tech.lef sg13g2_stdcell.lef setRC.tcl rcx_patterns.rules \
+  $(KIT_CORNERS:%=sg13g2_stdcell_%.lib))
+FAST_VARS = FLOW=$(FAST) NETLIST=$(FAST_NETLIST) SDC=$(FAST_SDC) LEVEL_SETTINGS=$(FAST_SETTINGS) \
+  LEVEL_KIT_FILES="$(FAST_KIT_FILES)"
+SIGNOFF_FAST_CONFIG = signoff/valbonne_rng_fast.toml
+
+.PHONY: fast-synth fast-floorplan fast-place fast-clock fast-route fast-final fast-ci-place fast-early
+
+# Synthesis reads the later kit's views, which hold no banned cell, and bars the banned masters
+# as well, so that a cell coming back into the views would still be refused.
+fast-synth: kit-update
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(FAST)/synth SYNTH_SDC=$(FAST_SDC) \
+	  SYNTH_TECH_LEF=$(KIT_UPDATE)/sg13g2_tech.lef SYNTH_SLOW_LIB=$(KIT_UPDATE)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  SYNTH_EXCLUDED_CELLS="$(METAL_BANNED)"
+	$(call metal_banned,$(FAST_NETLIST))
+
+fast-floorplan fast-place fast-clock fast-route fast-final fast-ci-place: fast-%: fast-synth
+	$(MAKE) --no-print-directory $* $(FAST_VARS)
+
+fast-early: fast-ci-place
+	signoff run $(SIGNOFF_FAST_CONFIG) --early $(FAST)/ci_place.def --out build/signoff/early_fast
