@@ -59,7 +59,11 @@ def main():
     for cell in orphans:
         cell.prune_cell()
 
-    layout.write(args.out)
+    # The library and cell records get no write time, so the same layout gives the same file.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"wrote {args.out}: {layout.cells()} cells, top {top.name}")
 
 
