@@ -84,6 +84,16 @@ $(FLOW)/reports/shift_summary.rpt: $(FLOW)/final.odb $(BLOCK)/timing_shift.tcl $
 	$(FLOW_ENV) $(PNR) $(BLOCK)/timing_shift.tcl > $(FLOW)/timing_shift.log 2>&1 || { tail -n 30 $(FLOW)/timing_shift.log; exit 1; }
 	cat $@
 
+# worst setup path of each class, at placement, after the clock tree and on the routed database
+PATH_CLASS_STAGES = 5_place 6_clock final
+.PHONY: path-classes
+path-classes: $(PATH_CLASS_STAGES:%=$(FLOW)/reports/path_classes_%.rpt)
+	@for stage in $(PATH_CLASS_STAGES); do echo "$$stage"; cat $(FLOW)/reports/path_classes_$$stage.rpt; done
+
+$(FLOW)/reports/path_classes_%.rpt: $(FLOW)/%.odb $(BLOCK)/path_classes.tcl
+	PATH_STAGE=$* $(FLOW_ENV) $(PNR) $(BLOCK)/path_classes.tcl > $(FLOW)/path_classes_$*.log 2>&1 || \
+	  { tail -n 20 $(FLOW)/path_classes_$*.log; exit 1; }
+
 check-gds: $(FLOW)/final.gds
 	python3 scripts/check_gds.py --inputs $(FLOW)/gds_inputs.txt --def $(FLOW)/final.def --gds $(FLOW)/final.gds
 

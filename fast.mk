@@ -12,7 +12,7 @@ FAST_VARS = FLOW=$(FAST) NETLIST=$(FAST_NETLIST) SDC=$(FAST_SDC) LEVEL_SETTINGS=
   LEVEL_KIT_FILES="$(FAST_KIT_FILES)"
 SIGNOFF_FAST_CONFIG = signoff/valbonne_rng_fast.toml
 
-.PHONY: fast-synth fast-floorplan fast-place fast-clock fast-route fast-final fast-ci-place fast-early
+.PHONY: fast-synth fast-floorplan fast-place fast-clock fast-route fast-final fast-ci-place fast-path-classes fast-early
 
 # Synthesis reads the later kit's views, which hold no banned cell, and bars the banned masters
 # as well, so that a cell coming back into the views would still be refused.
@@ -22,7 +22,7 @@ fast-synth: kit-update
 	  SYNTH_EXCLUDED_CELLS="$(METAL_BANNED)"
 	$(call metal_banned,$(FAST_NETLIST))
 
-fast-floorplan fast-place fast-clock fast-route fast-final fast-ci-place: fast-%: fast-synth
+fast-floorplan fast-place fast-clock fast-route fast-final fast-ci-place fast-path-classes: fast-%: fast-synth
 	$(MAKE) --no-print-directory $* $(FAST_VARS)
 
 fast-early: fast-ci-place
