@@ -184,7 +184,7 @@ drc-extra-bad:
 	done
 
 # floorplan and scan targets
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(BLOCK)/settings
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(BLOCK)/settings $(LEVEL_SETTINGS)
 PLACED = $(if $(wildcard $(FLOW)/place.def),$(FLOW)/place.def --legal,$(FLOW)/ci_place.def)
 
 check-floorplan:

@@ -1,9 +1,11 @@
 # Hand-off views of one database, in build/handoff/NAME. NAME is frozen (the layout flow's
 # database and the installed kit), eco (the ECO database and the updated kit) or metal (the metal
-# revision and the updated kit).
+# revision and the updated kit) or fast (the 130 MHz grade and the updated kit).
 HANDOFF_NAME ?= frozen
-HANDOFF_DB ?= $(if $(filter eco metal,$(HANDOFF_NAME)),build/$(HANDOFF_NAME),build/flow)
-HANDOFF_KIT ?= $(if $(filter eco metal,$(HANDOFF_NAME)),build/kit_update)
+HANDOFF_DB ?= $(if $(filter eco metal fast,$(HANDOFF_NAME)),build/$(HANDOFF_NAME),build/flow)
+HANDOFF_KIT ?= $(if $(filter eco metal fast,$(HANDOFF_NAME)),build/kit_update)
+HANDOFF_SDC_func = $(if $(filter fast,$(HANDOFF_NAME)),constraints/fast/func.sdc,constraints/func.sdc)
+HANDOFF_SDC_shift = constraints/shift.sdc
 HANDOFF = build/handoff/$(HANDOFF_NAME)
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift
@@ -52,7 +54,7 @@ $(HANDOFF)/valbonne_rng.lef $(HANDOFF)/valbonne_rng.v $(HANDOFF)/valbonne_rng_ph
 
 # The timing models are written from the functional constraints without the input drivers,
 # which the model would count into every arc.
-$(HANDOFF)/func_model.sdc: constraints/func.sdc
+$(HANDOFF)/func_model.sdc: $(HANDOFF_SDC_func)
 	mkdir -p $(HANDOFF)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -61,9 +63,12 @@ $(HANDOFF)/valbonne_rng_%.lib: $(HANDOFF)/valbonne_rng_%.spef $(HANDOFF)/func_mo
 	$(call handoff_session,HANDOFF_CORNER=$*,handoff_model,model_$*)
 
 # constraints for integration, and a fresh session that reads them alone
-$(HANDOFF)/valbonne_rng_%.sdc $(HANDOFF)/reports/sdc_timing_%.rpt: constraints/%.sdc $(HANDOFF_SPEF) \
+define handoff_sdc_rule
+$(HANDOFF)/valbonne_rng_$(1).sdc $(HANDOFF)/reports/sdc_timing_$(1).rpt &: $(HANDOFF_SDC_$(1)) $(HANDOFF_SPEF) \
   $(HANDOFF_SCRIPTS) $(BLOCK)/handoff_sdc.tcl $(HANDOFF_KIT_FILES)
-	$(call handoff_session,HANDOFF_MODE=$*,handoff_sdc,sdc_$*)
+	$$(call handoff_session,HANDOFF_MODE=$(1) HANDOFF_SDC=$(HANDOFF_SDC_$(1)),handoff_sdc,sdc_$(1))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
 
 .SECONDARY: $(HANDOFF_MODES:%=$(HANDOFF)/reports/sdc_timing_%.rpt)
 

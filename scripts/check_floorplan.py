@@ -28,12 +28,14 @@ LEFS = [
 ]
 
 
-def read_settings(folder):
+def read_settings(folders):
+    # a later folder, a level's own, overrides what the base settings give
     values = {}
-    for name in sorted(os.listdir(folder)):
-        text = open(os.path.join(folder, name)).read()
-        for match in re.finditer(r"^set ::(\w+)\((\w+)\) (\{[^}]*\}|\S+)", text, re.M):
-            values[f"{match.group(1)}.{match.group(2)}"] = match.group(3).strip("{}").split()
+    for folder in folders:
+        for name in sorted(os.listdir(folder)):
+            text = open(os.path.join(folder, name)).read()
+            for match in re.finditer(r"^set ::(\w+)\((\w+)\) (\{[^}]*\}|\S+)", text, re.M):
+                values[f"{match.group(1)}.{match.group(2)}"] = match.group(3).strip("{}").split()
     return values
 
 
@@ -366,7 +368,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+", help="base settings, then a level's own")
     parser.add_argument("--legal", action="store_true", help="placement is legalized: no cell in a keep-out")
     faults = check(parser.parse_args())
     for fault in faults:

@@ -60,15 +60,17 @@ def tcl_list(text):
         items.append(item)
 
 
-def read_tcl(folder, key):
-    """One value of the flow settings, braces nested, None when no file sets it."""
+def read_tcl(folders, key):
+    """One value of the flow settings, braces nested, None when no file sets it. A later folder,
+    a level's own, overrides the base settings."""
     group, name = key.split(".")
     pattern = re.compile(rf"^set ::{group}\({name}\)[ \t]+", re.M)
-    for file_name in sorted(os.listdir(folder)):
-        text = open(os.path.join(folder, file_name)).read()
-        match = pattern.search(text)
-        if match:
-            return tcl_word(text, match.end())[0].strip()
+    for folder in reversed([folders] if isinstance(folders, str) else folders):
+        for file_name in sorted(os.listdir(folder)):
+            text = open(os.path.join(folder, file_name)).read()
+            match = pattern.search(text)
+            if match:
+                return tcl_word(text, match.end())[0].strip()
     return None
 
 

@@ -5,7 +5,7 @@ source [file dirname [info script]]/handoff.tcl
 set mode $::env(HANDOFF_MODE)
 handoff_load $::handoff(corners)
 handoff_read_spef $::handoff(corners)
-handoff_read_sdc constraints/$mode.sdc
+handoff_read_sdc $::env(HANDOFF_SDC)
 
 set sdc $::handoff(out)/valbonne_rng_$mode.sdc
 write_sdc -digits 4 $sdc
