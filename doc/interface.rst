@@ -196,7 +196,9 @@ OKAY and ignore writes with OKAY. Write-only registers read 0.
      - ``ID``
      - RO
      - 0x524E4701
-     - [31:8] block code 0x524E47, [7:0] revision, 0x01 for the base layers
+     - [31:8] block code 0x524E47, [7:4] speed grade (0 for 117.5 MHz, 1 for 130 MHz), [3:0] mask
+       revision of the grade. The base layers of the 117.5 MHz grade read 0x524E4701 and those of
+       the 130 MHz grade 0x524E4711.
    * - 0x0004
      - ``CTRL``
      - RW

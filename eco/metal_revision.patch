@@ -1,14 +1,14 @@
 --- a/rtl/rng_pkg.sv
 +++ b/rtl/rng_pkg.sv
-@@ -39,7 +39,7 @@
-   parameter logic [15:0] ADDR_OVERRUN1 = 16'h002C;
-   parameter logic [15:0] ADDR_RECLOST = 16'h0030;
-   parameter logic [15:0] ADDR_TWIDDLE = 16'h0400;
--  parameter logic [31:0] BLOCK_ID = 32'h524E4701;
-+  parameter logic [31:0] BLOCK_ID = 32'h524E4702;
+@@ -3,7 +3,7 @@
+ `define RNG_GRADE 0
+ `endif
+ `ifndef RNG_MASK_REVISION
+-`define RNG_MASK_REVISION 1
++`define RNG_MASK_REVISION 2
+ `endif
  
-   // channel states
-   parameter logic [2:0] STATE_IDLE = 3'd0;
+ package rng_pkg;
 --- a/tb/gen_vectors.py
 +++ b/tb/gen_vectors.py
 @@ -37,7 +37,7 @@
@@ -22,15 +22,16 @@
      ADDR_ID: BLOCK_ID,
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -195,8 +195,9 @@
+@@ -195,10 +195,9 @@
     * - 0x0000
       - ``ID``
       - RO
 -     - 0x524E4701
--     - [31:8] block code 0x524E47, [7:0] revision, 0x01 for the base layers
 +     - 0x524E4702
-+     - [31:8] block code 0x524E47, [7:0] revision, 0x02 for the first metal revision of the base
-+       layers
+      - [31:8] block code 0x524E47, [7:4] speed grade (0 for 117.5 MHz, 1 for 130 MHz), [3:0] mask
+-       revision of the grade. The base layers of the 117.5 MHz grade read 0x524E4701 and those of
+-       the 130 MHz grade 0x524E4711.
++       revision of the grade. The first metal revision of the 117.5 MHz grade reads 0x524E4702.
     * - 0x0004
       - ``CTRL``
       - RW

@@ -1,3 +1,11 @@
+// ID[7:4] is the speed grade and ID[3:0] the mask revision of that grade
+`ifndef RNG_GRADE
+`define RNG_GRADE 0
+`endif
+`ifndef RNG_MASK_REVISION
+`define RNG_MASK_REVISION 1
+`endif
+
 package rng_pkg;
 
   // fft data width, 16 to 20
@@ -39,7 +47,11 @@ package rng_pkg;
   parameter logic [15:0] ADDR_OVERRUN1 = 16'h002C;
   parameter logic [15:0] ADDR_RECLOST = 16'h0030;
   parameter logic [15:0] ADDR_TWIDDLE = 16'h0400;
-  parameter logic [31:0] BLOCK_ID = 32'h524E4701;
+
+  // ID fields
+  parameter logic [3:0] GRADE = `RNG_GRADE;
+  parameter logic [3:0] MASK_REVISION = `RNG_MASK_REVISION;
+  parameter logic [31:0] BLOCK_ID = {24'h524E47, GRADE, MASK_REVISION};
 
   // channel states
   parameter logic [2:0] STATE_IDLE = 3'd0;
