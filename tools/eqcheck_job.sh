@@ -9,6 +9,7 @@ liberty=$(for lib in $LIBS; do printf "'%s', " "$lib"; done | sed 's/, $//')
 # holds scan_en low and leaves scan_out out of both designs.
 if grep -q 'sg13g2_sdf' "$NETLIST"; then
     gatesyn ref --top valbonne_rng $(for lib in $LIBS; do printf -- '--lib %s ' "$lib"; done) \
+        $(for define in $SYNTH_DEFINES; do printf -- '-D %s ' "$define"; done) \
         --remove-port scan_out --findings "$JOB/reference.findings" -o "$JOB/in/reference.v" $RTL_FILES
     python3 tools/remove_port.py scan_out "$NETLIST" "$JOB/in/netlist.v"
     constants="scan_en: 0"

@@ -18,8 +18,16 @@ if {[info exists ::env(SYNTH_EXCLUDED_CELLS)]} {
 }
 set_dont_use $dont_use
 
+# defines of a level, NAME=VALUE each
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+
 # design rules
-read_rtl -top valbonne_rng $rtl_files
+read_rtl -top valbonne_rng {*}$defines $rtl_files
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

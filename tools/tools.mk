@@ -30,6 +30,8 @@ SYNTH_EXCLUDED_CELLS ?=
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_TECH_LEF ?= $(TECH_LEF)
 SYNTH_SLOW_LIB ?= $(SLOW_LIB)
+# RTL defines of a level, as a list of NAME=VALUE
+SYNTH_DEFINES ?=
 
 .PHONY: synth equivalence
 
@@ -38,14 +40,14 @@ synth: $(SYNTH_NETLIST)
 # rerun on a change of content, as the layout stages do
 $(SYNTH_DIR)/synth.key: tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) $(filter-out $(TECH_LEF) $(SLOW_LIB),$(SYNTH_TECH_LEF) $(SYNTH_SLOW_LIB)) FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(SYNTH_THREADS)'; $(if $(SYNTH_EXCLUDED_CELLS),echo '$(SYNTH_EXCLUDED_CELLS)';) } \
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(SYNTH_THREADS)'; $(if $(SYNTH_EXCLUDED_CELLS),echo '$(SYNTH_EXCLUDED_CELLS)';)$(if $(SYNTH_DEFINES), echo 'defines $(SYNTH_DEFINES)';) } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.key
 	mkdir -p $(SYNTH_DIR)
 	TECH_LEF=$(SYNTH_TECH_LEF) SLOW_LIB=$(SYNTH_SLOW_LIB) SRAM_SLOW_LIBS="$(SRAM_SLOW_LIBS)" SYNTH_SDC=$(SYNTH_SDC) \
-	  $(if $(SYNTH_EXCLUDED_CELLS),SYNTH_EXCLUDED_CELLS="$(SYNTH_EXCLUDED_CELLS)") \
+	  $(if $(SYNTH_EXCLUDED_CELLS),SYNTH_EXCLUDED_CELLS="$(SYNTH_EXCLUDED_CELLS)")$(if $(SYNTH_DEFINES), SYNTH_DEFINES="$(SYNTH_DEFINES)") \
 	  gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(RTL_FILES) >$(SYNTH_DIR)/synth.log 2>&1 || \
 	  { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 tools/cell_classes.py $(SYNTH_DIR)/cell_usage.rpt >$(SYNTH_DIR)/cell_classes.rpt
@@ -65,7 +67,7 @@ $(SYNTH_DIR)/reference.v: $(SYNTH_NETLIST)
 equivalence: $(SYNTH_DIR)/reference.v
 	rm -rf $(EQ_JOB)
 	NETLIST=$(NETLIST) SYNTH_DIR=$(SYNTH_DIR) JOB=$(EQ_JOB) BUDGET=$(EQ_BUDGET_S) THREADS=$(THREADS) \
-	  LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIBS)" RTL_FILES="$(RTL_FILES)" sh tools/eqcheck_job.sh
+	  LIBS="$(abspath $(SYNTH_SLOW_LIB)) $(SRAM_SLOW_LIBS)" RTL_FILES="$(RTL_FILES)" $(if $(SYNTH_DEFINES),SYNTH_DEFINES="$(SYNTH_DEFINES)" )sh tools/eqcheck_job.sh
 	cd $(EQ_JOB) && eqcheck --config job.yaml
 
 # the top-level bench on the RTL in the simulator, for a run given as +test=NAME
