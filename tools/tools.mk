@@ -75,5 +75,9 @@ BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS = $(foreach name,$(SRAM_NAMES),$(BENCH_KIT)/sg13g2_sram/verilog/$(name).v) \
   $(wildcard $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_*P_core_behavioral_bm_bist*.v) \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-BENCH_SIM = $(SIM) --threads $(THREADS) -DFUNCTIONAL --timescale 1ns/1ps --top valbonne_rng_tb $(BENCH_MODELS) \
-  $(RTL_FILES) tb/valbonne_rng_tb.sv +period_ns=8.51
+# a level's RTL defines as NAME=VALUE, and its bench file and clock period
+BENCH_DEFINES ?=
+BENCH_FILE = tb/valbonne_rng_tb.sv
+BENCH_PERIOD_NS = 8.51
+BENCH_SIM = $(SIM) --threads $(THREADS) -DFUNCTIONAL $(if $(BENCH_DEFINES),$(addprefix -D,$(BENCH_DEFINES)) )--timescale 1ns/1ps \
+  --top valbonne_rng_tb $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILE) +period_ns=$(BENCH_PERIOD_NS)
