@@ -233,6 +233,7 @@ clean-flow:
 include kit.mk
 include eco.mk
 include metal.mk
+include grade.mk
 include fast.mk
 include handoff.mk
 include checks.mk

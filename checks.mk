@@ -6,7 +6,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci model-tests unit-tests vectors-check bench-bad function-checks equivalence-placed early
 
 # the landing checks, in the order of their cost
-ci: model-tests unit-tests search-idle-bad channel-reset-bad vectors-check bench-bad kit-update-bad check-views-bad function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad drc-extra-bad power-breakdown-bad macro-energy-bad router-report-bad equivalence-placed early
+ci: model-tests unit-tests search-idle-bad channel-reset-bad vectors-check bench-bad fast-bench kit-update-bad check-views-bad function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad drc-extra-bad power-breakdown-bad macro-energy-bad router-report-bad equivalence-placed early
 
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model/tests

@@ -2,6 +2,7 @@
 import argparse
 import json
 import pathlib
+import re
 import sys
 
 
@@ -9,6 +10,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source", help="design.json of the repository")
     parser.add_argument("copy", help="folder of the patched copy, from the repository root")
+    parser.add_argument("--keep-rtl", action="store_true", help="name the repository's RTL, not the copy's")
+    parser.add_argument("--period", type=float, help="period and target of the first clock, in ns")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE", help="RTL define, repeatable")
     arguments = parser.parse_args()
     design = json.loads(pathlib.Path(arguments.source).read_text())
     copy = pathlib.PurePosixPath(arguments.copy)
@@ -16,14 +20,16 @@ def main():
 
     # Sign-off reads the paths of a design.json from the repository root, wherever the file stands,
     # so the copy's sources, bench data and model are named through the copy's folder. The
-    # specification and the flow settings stay those of the repository.
+    # specification and the flow settings stay those of the repository, and so does the RTL of a
+    # level that differs from it by defines alone (--keep-rtl).
     def moved(path):
         if not (pathlib.Path(copy) / path).exists():
             sys.exit(f"design_copy: {path} is not in {copy}")
         return str(copy / path)
 
-    design["files"] = [moved(path) for path in design["files"]]
-    design["inc"] = [moved(path) for path in design["inc"]]
+    if not arguments.keep_rtl:
+        design["files"] = [moved(path) for path in design["files"]]
+        design["inc"] = [moved(path) for path in design["inc"]]
     design["model"] = moved(design["model"])
     bench["files"] = [moved(path) for path in bench["files"]]
     bench["inc"] = [moved(path) for path in bench["inc"]]
@@ -40,6 +46,16 @@ def main():
     if text.count(default) != 1:
         sys.exit(f"design_copy: {bench_file} does not hold its default folder exactly once as {default}")
     bench_file.write_text(text.replace(default, f'folder = "{bench["data"][0]}";'))
+
+    # level settings
+    if arguments.period is not None:
+        design["clocks"][0]["period_ns"] = arguments.period
+        design["clocks"][0]["target_ns"] = arguments.period
+    if arguments.define:
+        for define in arguments.define:
+            if not re.fullmatch(r"[A-Za-z_]\w*=\d+", define):
+                sys.exit(f"design_copy: define {define} is not NAME=VALUE with a decimal value")
+        design["defines"] = arguments.define
 
     target = pathlib.Path(copy) / "design.json"
     target.write_text(json.dumps(design, indent=2) + "\n")

@@ -130,13 +130,14 @@ Open:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the reference
-model's tests, the unit benches and the bad cases of their reset and idle-pin checks, a check
-that the committed bench vectors are what the model gives now, the bad cases of the bench, the kit derivation and the view check, the sign-off
-command's function checks (lock, design, bench, coverage, mutants), the layout flow through global
-placement with the floorplan, scan, port and spare checks and their bad cases, the register query
-of the clock stage on a tied spare clock, the bad cases of the power breakdown, the SRAM access
-count and the router's marker count, equivalence of the placed scan netlist with the RTL, and the
-early sign-off of the placed design.
+model's tests, the unit benches and the bad cases of their reset and idle-pin checks, a check that
+the committed bench vectors are what the model gives now, the bad cases of the bench, the 130 MHz
+grade's bench with the locked bench refused at its `ID` reads, the bad cases of the kit derivation
+and the view check, the sign-off command's function checks (lock, design, bench, coverage,
+mutants), the layout flow through global placement with the floorplan, scan, port and spare checks
+and their bad cases, the register query of the clock stage on a tied spare clock, the bad cases of
+the power breakdown, the SRAM access count and the router's marker count, equivalence of the
+placed scan netlist with the RTL, and the early sign-off of the placed design.
 
 | Target | Result |
 |---|---|
@@ -146,6 +147,7 @@ early sign-off of the placed design.
 | `make kit-update` | the later kit release, derived from the installed kit into `build/kit_update/` |
 | `make eco` | ECO database in `build/eco/`; `make eco-record` writes its record into `build/eco/record/`, and `make eco-record-update` copies it into `runs/` |
 | `make metal-source`, `make metal-synth`, `make metal-bench` | the patched copy of the RTL, bench and interface in `build/metal/src/`, its reference netlist without banned cells, and its bench |
+| `make fast-source`, `make fast-bench` | the 130 MHz grade's design file in `build/fast/src/`, which names the shared RTL with the grade's defines, and its bench copy, whose vectors expect `ID` 0x524E4711; its bench, and the locked bench on the grade's RTL, which must fail at the `ID` reads alone |
 | `make metal` | metal revision in `build/metal/`; `make metal-record` writes its record, and `make metal-record-update` copies it into `runs/` |
 | `make handoff [HANDOFF_NAME=eco\|metal]` | hand-off views in `build/handoff/NAME/`; `make views` copies the committed ones to `views/`, `make check-views` checks them |
 | `make own-checks`, `make own-checks-eco`, `make own-checks-metal` | the project's own checks of each level |
