@@ -205,12 +205,14 @@ flops are clocked by the tree and lie on the scan chains, with ``D`` tied low an
 inactive, so a fix that uses one keeps full scan and the clock tree. :doc:`implementation`
 gives the grid and ``build/flow/reports/spares.rpt`` every group's place.
 
-``ID[31:8]`` is the block code 0x524E47 and ``ID[7:0]`` the revision of the base layers, 0x01 in
-both databases. Every metal revision raises the revision field, so software can tell the layers
-apart. The field names a mask set, not a release: no release of the block has been taped out, so
-releases 1.2 and 1.3 both read 0x01 in their base layers and 0x02 in their metal revision, and a
-chip that tapes out a release keeps the value that its masks carry. The metal revision ``valbonne_rng_metal`` reads ``ID`` as 0x524E4702 and makes no other
-change. Its views are committed in ``views/metal`` and are built as those of the other levels.
+``ID[31:8]`` is the block code 0x524E47, ``ID[7:4]`` the speed grade (0 for 117.5 MHz, 1 for 130
+MHz) and ``ID[3:0]`` the mask revision of the grade, 1 in both databases of the 117.5 MHz grade.
+Every metal revision raises the mask revision, so software can tell the layers apart. The field
+names a mask set, not a release: no release of the block has been taped out, so releases 1.2 and 1.3
+both read 0x01 in their base layers and 0x02 in their metal revision, and a chip that tapes out a
+release keeps the value that its masks carry. The metal revision ``valbonne_rng_metal`` reads ``ID``
+as 0x524E4702 and makes no other change. Its views are committed in ``views/metal`` and are built as
+those of the other levels.
 
 A chip team asks for a metal-only change by naming the database it taped out, by the SHA-256 of
 its DEF (``runs/eco_def.sha256`` for the ECO database of this release), and by stating the new

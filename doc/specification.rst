@@ -1262,11 +1262,17 @@ Spare cells and metal revisions
 
 Both databases carry spare cells in their base layers, so that a logic fix after tape-out costs
 only metal masks. Every standard cell lies within 200 um (Manhattan) of a spare of each kind,
-which keeps a rewired net short enough to need no repeater. ``ID[7:0]`` is the revision of the
-base layers, 0x01, and every metal revision raises it. The third level, the metal revision
-``valbonne_rng_metal``, is built from the ECO database, which a new tape-out would use, and
-changes only that field, to 0x02, by rewiring spares, ties and existing cells. It adds, removes,
-moves or resizes no cell and leaves the clock tree, pins, outline and TopMetal1 as they are.
+which keeps a rewired net short enough to need no repeater. Every metal revision raises the
+mask revision in ``ID[3:0]``. The third level, the metal revision ``valbonne_rng_metal``, is
+built from the ECO database, which a new tape-out would use, and changes only that field, to 2,
+by rewiring spares, ties and existing cells. It adds, removes, moves or resizes no cell and
+leaves the clock tree, pins, outline and TopMetal1 as they are.
+
+``ID`` holds the block code 0x524E47 in [31:8], the speed grade in [7:4] and the mask revision
+of that grade in [3:0]. The two fields are set by the defines ``RNG_GRADE`` and
+``RNG_MASK_REVISION``, given as plain decimal numbers. Their defaults, 0 and 1, give 0x524E4701
+for the base layers of the 117.5 MHz grade, so the base levels are built without them. The
+130 MHz grade ``valbonne_rng_fast`` sets ``RNG_GRADE`` to 1 and reads 0x524E4711.
 
 Reference model
 ---------------
