@@ -3,10 +3,10 @@ SIGNOFF_JOBS ?= 8
 # --release applies the release bars to the whole runs of make signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci model-tests unit-tests vectors-check bench-bad function-checks equivalence-placed early
+.PHONY: ci model-tests unit-tests vectors-check bench-bad function-checks equivalence-placed early fast-ci-place fast-check-floorplan fast-equivalence-placed fast-early
 
 # the landing checks, in the order of their cost
-ci: model-tests unit-tests search-idle-bad channel-reset-bad vectors-check bench-bad fast-bench kit-update-bad check-views-bad function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad drc-extra-bad power-breakdown-bad macro-energy-bad router-report-bad equivalence-placed early
+ci: model-tests unit-tests search-idle-bad channel-reset-bad vectors-check bench-bad fast-bench kit-update-bad check-views-bad function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad drc-extra-bad power-breakdown-bad macro-energy-bad router-report-bad equivalence-placed early fast-ci-place fast-check-floorplan fast-equivalence-placed fast-early
 
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -123,7 +123,7 @@ SIGNOFF_ECO_CONFIG = signoff/valbonne_rng_eco.toml
 # is taken before and compared after.
 CHECKOUT_STATE = { git status --porcelain; git diff; } | sha256sum
 
-signoff: signoff-start signoff-frozen signoff-eco signoff-metal signoff-checkout
+signoff: signoff-start signoff-frozen signoff-eco signoff-metal signoff-fast signoff-checkout
 
 signoff-start:
 	mkdir -p build/signoff

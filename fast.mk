@@ -11,7 +11,7 @@ FAST_VARS = FLOW=$(FAST) NETLIST=$(FAST_NETLIST) SDC=$(FAST_SDC) LEVEL_SETTINGS=
   LEVEL_KIT_FILES="$(FAST_KIT_FILES)"
 SIGNOFF_FAST_CONFIG = signoff/valbonne_rng_fast.toml
 
-.PHONY: fast-synth fast-floorplan fast-place fast-clock fast-route fast-final fast-ci-place fast-path-classes fast-early \
+.PHONY: fast-synth fast-floorplan fast-place fast-clock fast-route fast-final fast-ci-place fast-path-classes fast-early fast-check-floorplan \
   fast-equivalence-placed
 
 # Synthesis reads the later kit's views, which hold no banned cell, and bars the banned masters
@@ -24,7 +24,7 @@ fast-synth: kit-update
 	$(MAKE) --no-print-directory synth $(FAST_SYNTH_VARS)
 	$(call metal_banned,$(FAST_NETLIST))
 
-fast-floorplan fast-place fast-clock fast-route fast-final fast-ci-place fast-path-classes: fast-%: fast-synth
+fast-floorplan fast-place fast-clock fast-route fast-final fast-ci-place fast-path-classes fast-check-floorplan: fast-%: fast-synth
 	$(MAKE) --no-print-directory $* $(FAST_VARS)
 
 fast-equivalence-placed: fast-ci-place
@@ -32,3 +32,12 @@ fast-equivalence-placed: fast-ci-place
 
 fast-early: fast-ci-place fast-source
 	signoff run $(SIGNOFF_FAST_CONFIG) --early $(FAST)/ci_place.def --out build/signoff/early_fast
+
+# The grade from the RTL to GDS, its views, the sign-off command and the own checks. It shares
+# nothing with the base levels but the RTL and the derived kit.
+.PHONY: signoff-fast
+signoff-fast: fast-source
+	$(MAKE) fast-final fast-bench
+	$(MAKE) handoff check-views HANDOFF_NAME=fast
+	signoff run $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks-fast own-checks-fast-bad
