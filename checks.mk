@@ -6,7 +6,10 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci model-tests unit-tests vectors-check bench-bad function-checks equivalence-placed early fast-ci-place fast-check-floorplan fast-equivalence-placed fast-early
 
 # the landing checks, in the order of their cost
-ci: model-tests unit-tests search-idle-bad channel-reset-bad vectors-check bench-bad fast-bench kit-update-bad check-views-bad function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad drc-extra-bad power-breakdown-bad macro-energy-bad router-report-bad equivalence-placed early fast-ci-place fast-check-floorplan fast-equivalence-placed fast-early
+ci: model-tests unit-tests search-idle-bad channel-reset-bad vectors-check bench-bad fast-bench kit-update-bad check-views-bad \
+  function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad \
+  drc-extra-bad power-breakdown-bad macro-energy-bad outline-compare-bad router-report-bad equivalence-placed early \
+  fast-ci-place fast-check-floorplan fast-equivalence-placed fast-early
 
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -180,3 +183,42 @@ router-report-bad:
 	mkdir -p build/router_report
 	rm -f build/router_report/missing_drc.rpt
 	BUILD=build/router_report tclsh tests/cases/router_report/check.tcl
+
+# The outline check must refuse each fault of tests/cases/outline_bad.def by its own line: a
+# changed die area, a moved pin, a pin on another layer, two pins swapped in the PINS order, a
+# moved TopMetal1 strap and a moved core Metal5 stripe. It must pass a macro that moved with its
+# SRAM grid, and refuse a missing DEF and a line that it cannot parse. The cases are written by
+# tests/cases/outline_bad.py and must be what it writes now.
+OUTLINE_CASES = tests/cases/outline_base.def tests/cases/outline_bad.def tests/cases/outline_macro_moved.def
+OUTLINE_BAD_DIR = build/outline/bad
+OUTLINE_COMPARE = python3 scripts/compare_outline.py --base tests/cases/outline_base.def
+OUTLINE_FAULTS = 'die area (0, 0) (1810.08, 500), base (0, 0) (1800, 500)' \
+  'pin res_data[1] moved from (1799.64, 68.04) to (1799.64, 73.08)' 'pin data_in[2] on layer Metal4, base Metal3' \
+  'pin order: data_in[0] is entry 5 of PINS, base entry 4' \
+  'strap VSS TopMetal1 2.2 um (450, 10)-(450, 490) moved to (452, 10)' \
+  'core VDD Metal5 1.2 um (10, 80)-(1790, 80) moved to (10, 82.52)'
+
+.PHONY: outline-compare-bad
+outline-compare-bad:
+	@mkdir -p $(OUTLINE_BAD_DIR)
+	@python3 tests/cases/outline_bad.py --out $(OUTLINE_BAD_DIR)
+	@for file in $(OUTLINE_CASES); do cmp $$file $(OUTLINE_BAD_DIR)/$$(basename $$file) || exit 1; done
+	@$(OUTLINE_COMPARE) --def tests/cases/outline_macro_moved.def > $(OUTLINE_BAD_DIR)/macro_moved.log || \
+	  { cat $(OUTLINE_BAD_DIR)/macro_moved.log; echo "outline_macro_moved was refused"; exit 1; }
+	@if $(OUTLINE_COMPARE) --def tests/cases/outline_bad.def > $(OUTLINE_BAD_DIR)/outline_bad.log; then \
+	  echo "outline_bad passed the check"; exit 1; fi
+	@for fault in $(OUTLINE_FAULTS); do \
+	  grep -F -x "FAIL outline $$fault" $(OUTLINE_BAD_DIR)/outline_bad.log || { echo "outline_bad: no fault $$fault"; exit 1; }; \
+	done
+	@grep '^OWN' $(OUTLINE_BAD_DIR)/outline_bad.log
+	@test "$$(grep -c '^OWN .* FAIL' $(OUTLINE_BAD_DIR)/outline_bad.log)" = 4 || { echo "outline_bad: a figure passed"; exit 1; }
+	@sed 's/+ DIRECTION INPUT/+ DIRECTON INPUT/' tests/cases/outline_base.def > $(OUTLINE_BAD_DIR)/unparsed.def
+	@if $(OUTLINE_COMPARE) --def $(OUTLINE_BAD_DIR)/unparsed.def > $(OUTLINE_BAD_DIR)/unparsed.log; then \
+	  echo "a DEF with an unknown pin keyword passed"; exit 1; fi
+	@grep -q "^OWN outline_pin_changes - limit 0 FAIL (.*cannot parse '+ DIRECTON'" $(OUTLINE_BAD_DIR)/unparsed.log || \
+	  { cat $(OUTLINE_BAD_DIR)/unparsed.log; exit 1; }
+	@if $(OUTLINE_COMPARE) --def $(OUTLINE_BAD_DIR)/missing.def > $(OUTLINE_BAD_DIR)/missing.log; then \
+	  echo "a missing DEF passed"; exit 1; fi
+	@grep -q "^OWN outline_die_changes - limit 0 FAIL (.*missing.def is missing)" $(OUTLINE_BAD_DIR)/missing.log || \
+	  { cat $(OUTLINE_BAD_DIR)/missing.log; exit 1; }
+	@echo "outline_bad refused by each fault's line, the moved macro passed, and a missing or unparsed DEF refused, as expected"
