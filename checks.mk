@@ -170,6 +170,18 @@ own-checks-metal: $(METAL)/final.odb
 own-checks-metal-bad: $(FLOW)/final.odb
 	$(OWN_CHECKS) --bad --name valbonne_rng_metal --frozen $(ECO)
 
+# The fast grade is built on the later kit release and has no frozen database of its own. It must
+# hold no banned master and keep the base grade's outline, pins and straps.
+OWN_FAST = --layout build/fast --name valbonne_rng_fast --sdc constraints/fast/func.sdc --base $(FLOW)/final.def --banned
+
+.PHONY: own-checks-fast own-checks-fast-bad
+
+own-checks-fast: build/fast/final.odb $(FLOW)/final.odb
+	$(OWN_CHECKS) $(OWN_FAST)
+
+own-checks-fast-bad: build/fast/final.odb
+	$(OWN_CHECKS) --bad $(OWN_FAST)
+
 signoff-metal: signoff-eco
 	$(MAKE) metal metal-synth metal-bench metal-check-gds
 	$(MAKE) handoff check-views HANDOFF_NAME=metal

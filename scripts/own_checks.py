@@ -30,7 +30,7 @@ def checks(stage, build, bad, arguments):
     xcheck = python + ["scripts/xcheck/run_xcheck.py", "--build", os.path.join(build, "xcheck")]
     clock = shlex.split(os.environ.get("PNR", "")) + ["scripts/clock_report.tcl"]
     clock_env = {"OWN_BUILD": os.path.join(build, "clock"), "CLOCK_DEF": layout,
-                 "CLOCK_SDC": os.path.join(ROOT, "constraints", "func.sdc")}
+                 "CLOCK_SDC": os.path.join(ROOT, arguments.sdc)}
     if os.path.exists(signoff_spef) and os.path.exists(layout) and os.path.getmtime(signoff_spef) > os.path.getmtime(layout):
         clock_env["CLOCK_SPEF"] = signoff_spef
     hold_layout = layout
@@ -41,6 +41,8 @@ def checks(stage, build, bad, arguments):
     ports_layout = layout
     ports_chains = chains
     spares_layout = layout
+    outline_base = os.path.join(ROOT, arguments.base) if arguments.base else None
+    outline_layout = layout
 
     if bad:
         scan += ["--case", os.path.join(CASES, "scan_cut_chain.txt")]
@@ -55,6 +57,8 @@ def checks(stage, build, bad, arguments):
         ports_layout = os.path.join(CASES, "ports_bad.def")
         ports_chains = os.path.join(CASES, "ports_bad_chains.txt")
         spares_layout = os.path.join(CASES, "spares_bad.def")
+        outline_base = outline_base and os.path.join(CASES, "outline_base.def")
+        outline_layout = os.path.join(CASES, "outline_bad.def")
 
     # The spares of an ECO database are held to those of the frozen one, and the bad case's to the
     # frozen ones too, which it does not hold. The spares put to use are known for a real database only.
@@ -78,19 +82,27 @@ def checks(stage, build, bad, arguments):
         ("spares", spares, {}, spare_figures),
     ]
     # An ECO database holds no banned master, and keeps the frozen power grid, macros and the
-    # places of the cells that it did not resize.
+    # places of the cells that it did not resize. A level built on the later kit release holds no
+    # banned master either.
+    if arguments.frozen or arguments.banned:
+        banned = python + ["scripts/cell_census.py", "--def", banned_layout, "--limit-banned", "0"]
+        found.append(("banned", banned, {}, ["banned_instances"]))
     if arguments.frozen:
         frozen = os.path.join(ROOT, arguments.frozen, "final.def")
         start = os.path.join(CASES, "grid_start.def") if bad else frozen
         placed_start = os.path.join(CASES, "hold_heavy.def") if bad else frozen
         found += [
-            ("banned", python + ["scripts/cell_census.py", "--def", banned_layout, "--limit-banned", "0"], {},
-             ["banned_instances"]),
             ("grid", python + ["scripts/compare_grid.py", "--start", start, "--final", grid_layout], {},
              ["grid_changes"]),
             ("placement", python + ["scripts/compare_placement.py", "--start", placed_start, "--final", placement_layout],
              {}, ["placement_moved"]),
         ]
+
+    # another grade of the block keeps the base grade's outline, pins and straps
+    if outline_base:
+        outline = python + ["scripts/compare_outline.py", "--base", outline_base, "--def", outline_layout]
+        found.append(("outline", outline, {}, ["outline_die_changes", "outline_pin_changes", "outline_strap_changes",
+                                                "outline_core_metal5_changes"]))
     return found
 
 
@@ -125,6 +137,10 @@ def main():
     parser.add_argument("--frozen", help="folder of the frozen database, for the checks of an ECO")
     parser.add_argument("--used", help="spare instances that a metal-only revision put to use, one a line "
                         "(not read with --bad, whose case has spares of its own)")
+    parser.add_argument("--sdc", default=os.path.join("constraints", "func.sdc"), help="constraints of the clock check")
+    parser.add_argument("--base", help="frozen DEF of the base grade, whose outline, pins and straps the layout keeps")
+    parser.add_argument("--banned", action="store_true", help="count the masters that the later kit release bans, "
+                        "as --frozen does")
     arguments = parser.parse_args()
 
     label = arguments.name + ("_bad" if arguments.bad else "" if arguments.stage == "final" else "_" + arguments.stage)
