@@ -6,28 +6,81 @@ endif
 
 MACRO_ENERGY = python3 scripts/macro_energy.py
 MACRO_ENERGY_DIR = build/macro_energy
-MACRO_COUNTS = $(MACRO_ENERGY_DIR)/counts.txt
 MACRO_TYPICAL_LIBS = $(foreach name,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(name)_typ_1p20V_25C.lib)
-POWER_RUN ?= build/signoff/valbonne_rng
+LEVEL ?= frozen
+
+# sign-off run and power limit of each level
+MACRO_RUN_frozen = build/signoff/valbonne_rng
+MACRO_RUN_eco = build/signoff/valbonne_rng_eco
+MACRO_RUN_metal = build/signoff/valbonne_rng_metal
+MACRO_RUN_fast = build/signoff/valbonne_rng_fast
+MACRO_LIMITS_frozen = signoff/valbonne_rng.limits.toml
+MACRO_LIMITS_eco = signoff/valbonne_rng.limits.toml
+MACRO_LIMITS_metal = signoff/valbonne_rng.limits.toml
+MACRO_LIMITS_fast = signoff/valbonne_rng_fast.limits.toml
+
+# POWER_RUN on the command line points the count at another run of the level
+MACRO_RUN = $(if $(filter command line environment,$(origin POWER_RUN)),$(POWER_RUN),$(MACRO_RUN_$(LEVEL)))
+MACRO_LIMIT_MW ?= $(shell python3 -c 'import sys, tomllib; \
+  print(*[goal["max"] for goal in tomllib.load(open(sys.argv[1], "rb"))["goal"] if goal["figure"] == "power_mw"])' \
+  $(MACRO_LIMITS_$(LEVEL)))
+
+# The three base levels run one RTL and the locked bench. The metal revision's ID register
+# differs, but no SRAM access does, so the base counts serve it too.
+MACRO_COUNTS_frozen = $(MACRO_ENERGY_DIR)/base/counts.txt
+MACRO_COUNTS_eco = $(MACRO_COUNTS_frozen)
+MACRO_COUNTS_metal = $(MACRO_COUNTS_frozen)
+MACRO_COUNTS_fast = $(MACRO_ENERGY_DIR)/fast/counts.txt
+MACRO_COUNTS = $(MACRO_COUNTS_$(LEVEL))
 
 # macro accesses of the workload, counted on the RTL by a monitor bound into the SRAM wrappers
-$(MACRO_COUNTS): $(RTL_FILES) tb/valbonne_rng_tb.sv $(wildcard tests/cases/bench/workload.*) tests/power/macro_monitor.sv
-	mkdir -p $(MACRO_ENERGY_DIR)
-	$(BENCH_SIM) +test=workload tests/power/macro_monitor.sv > $(MACRO_ENERGY_DIR)/workload.log 2>&1 || \
-	  { tail -n 20 $(MACRO_ENERGY_DIR)/workload.log; exit 1; }
-	@grep -q '^BENCH PASS' $(MACRO_ENERGY_DIR)/workload.log || \
-	  { tail -n 20 $(MACRO_ENERGY_DIR)/workload.log; echo "the workload run did not pass"; exit 1; }
-	grep '^MACRO ' $(MACRO_ENERGY_DIR)/workload.log > $@.new || { echo "the monitor printed no macro state"; exit 1; }
+$(MACRO_COUNTS_frozen): $(RTL_FILES) tb/valbonne_rng_tb.sv $(wildcard tests/cases/bench/workload.*) tests/power/macro_monitor.sv
+	mkdir -p $(dir $@)
+	$(BENCH_SIM) +test=workload tests/power/macro_monitor.sv > $(dir $@)workload.log 2>&1 || \
+	  { tail -n 20 $(dir $@)workload.log; exit 1; }
+	@grep -q '^BENCH PASS' $(dir $@)workload.log || \
+	  { tail -n 20 $(dir $@)workload.log; echo "the workload run did not pass"; exit 1; }
+	grep '^MACRO ' $(dir $@)workload.log > $@.new || { echo "the monitor printed no macro state"; exit 1; }
+	mv $@.new $@
+
+# The fast grade runs its own bench copy and vectors on the RTL with the defines and core clock
+# period of its design file, which make fast-source writes. The simulator's options are those of
+# the locked bench's run.
+MACRO_FAST_SRC = build/fast/src
+MACRO_FAST_DESIGN = $(MACRO_FAST_SRC)/design.json
+MACRO_FAST_BENCH = $(MACRO_FAST_SRC)/tb/valbonne_rng_tb.sv
+MACRO_FAST_VECTORS = $(MACRO_FAST_SRC)/tests/cases/bench
+MACRO_BENCH_HEAD = $(filter-out $(RTL_FILES) tb/valbonne_rng_tb.sv +period_ns=%,$(BENCH_SIM))
+MACRO_FAST_SOURCES = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  defines = design["defines"]; \
+  defines = [f"{name}={value}" for name, value in defines.items()] if isinstance(defines, dict) else defines; \
+  period = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"]; \
+  print(" ".join(["-D" + define for define in defines] + design["files"] + [f"+period_ns={period[0]}"]))' \
+  $(MACRO_FAST_DESIGN)
+
+$(MACRO_COUNTS_fast): $(MACRO_FAST_DESIGN) $(MACRO_FAST_BENCH) $(RTL_FILES) tests/power/macro_monitor.sv
+	mkdir -p $(dir $@)
+	sources="$$($(MACRO_FAST_SOURCES))" && test -n "$$sources" || { echo "$(MACRO_FAST_DESIGN) cannot be read"; exit 1; }; \
+	  echo "fast sources: $$sources"; \
+	  $(MACRO_BENCH_HEAD) $$sources $(MACRO_FAST_BENCH) +vectors=$(MACRO_FAST_VECTORS) +test=workload \
+	  tests/power/macro_monitor.sv > $(dir $@)workload.log 2>&1 || { tail -n 20 $(dir $@)workload.log; exit 1; }
+	@grep -q '^BENCH PASS' $(dir $@)workload.log || \
+	  { tail -n 20 $(dir $@)workload.log; echo "the workload run did not pass"; exit 1; }
+	grep '^MACRO ' $(dir $@)workload.log > $@.new || { echo "the monitor printed no macro state"; exit 1; }
 	mv $@.new $@
 
 macro-energy: $(MACRO_COUNTS)
-	$(MACRO_ENERGY) --counts $(MACRO_COUNTS) --liberty $(MACRO_TYPICAL_LIBS) --run $(POWER_RUN) \
-	  > $(MACRO_ENERGY_DIR)/table.txt.new
-	mv $(MACRO_ENERGY_DIR)/table.txt.new $(MACRO_ENERGY_DIR)/table.txt
-	cat $(MACRO_ENERGY_DIR)/table.txt
+	@test -n "$(MACRO_RUN_$(LEVEL))" || { echo "LEVEL is frozen, eco, metal or fast, not '$(LEVEL)'"; exit 1; }
+	@test -n "$(MACRO_LIMIT_MW)" || { echo "$(MACRO_LIMITS_$(LEVEL)) gives no power_mw goal"; exit 1; }
+	mkdir -p $(MACRO_ENERGY_DIR)/$(LEVEL)
+	$(MACRO_ENERGY) --counts $(MACRO_COUNTS) --liberty $(MACRO_TYPICAL_LIBS) --run $(MACRO_RUN) \
+	  --limit-mw $(MACRO_LIMIT_MW) > $(MACRO_ENERGY_DIR)/$(LEVEL)/table.txt.new; \
+	  status=$$?; mv $(MACRO_ENERGY_DIR)/$(LEVEL)/table.txt.new $(MACRO_ENERGY_DIR)/$(LEVEL)/table.txt; \
+	  cat $(MACRO_ENERGY_DIR)/$(LEVEL)/table.txt; exit $$status
 
 # Each case must be refused with its message. The base case, which only lacks these faults,
-# must pass. A case takes the base's counts, Liberty list and run for those that it lacks.
+# must pass. A case takes the base's counts, Liberty list and run for those that it lacks, and a
+# limit only from its own limit.txt.
 MACRO_BAD = tests/cases/macro_energy_bad
 MACRO_BAD_DIR = $(MACRO_ENERGY_DIR)/bad
 MACRO_BAD_LIBS = $(MACRO_BAD)/single.lib $(MACRO_BAD)/dual.lib
@@ -40,22 +93,27 @@ MACRO_FAULTS = \
   'late_unknown:u_single.u_sram port A had 2 clock edges with an unknown enable after a known state' \
   'unknown_instance:u_other.u_sram is not in the power table' \
   'missing_macro:macro u_dual.u_sram of the power table has no monitor line' \
-  'no_workload:report.json has no figure workload_ns'
+  'no_workload:report.json has no figure workload_ns' \
+  'above_limit:counted total 3.737 mW is above the limit 3.5 mW' \
+  'no_power:report.json has no figure power_mw'
 
 macro-energy-bad:
 	@mkdir -p $(MACRO_BAD_DIR)
 	@$(MACRO_ENERGY) --counts $(MACRO_BAD)/base/counts.txt --liberty $(MACRO_BAD_LIBS) --run $(MACRO_BAD)/base \
-	  > $(MACRO_BAD_DIR)/base.log 2>&1 || \
+	  --limit-mw $$(cat $(MACRO_BAD)/base/limit.txt) > $(MACRO_BAD_DIR)/base.log 2>&1 || \
 	  { cat $(MACRO_BAD_DIR)/base.log; echo "macro_energy_bad: the base case was refused"; exit 1; }
+	@grep '^OWN counted_power_mw .* PASS' $(MACRO_BAD_DIR)/base.log
 	@for fault in $(MACRO_FAULTS); do \
 	  case=$${fault%%:*}; message=$${fault#*:}; folder=$(MACRO_BAD)/$$case; \
 	  test -d $$folder || { echo "macro_energy_bad: case $$case is missing"; exit 1; }; \
 	  counts=$$folder/counts.txt; test -f $$counts || counts=$(MACRO_BAD)/base/counts.txt; \
 	  libs="$(MACRO_BAD_LIBS)"; test -f $$folder/liberty.txt && libs=$$(cat $$folder/liberty.txt); \
 	  run=$$folder; test -f $$run/report.json || run=$(MACRO_BAD)/base; \
-	  if $(MACRO_ENERGY) --counts $$counts --liberty $$libs --run $$run > $(MACRO_BAD_DIR)/$$case.log 2>&1; then \
+	  limit=; test -f $$folder/limit.txt && limit="--limit-mw $$(cat $$folder/limit.txt)"; \
+	  if $(MACRO_ENERGY) --counts $$counts --liberty $$libs --run $$run $$limit > $(MACRO_BAD_DIR)/$$case.log 2>&1; then \
 	    echo "macro_energy_bad: $$case passed"; exit 1; fi; \
 	  grep '^macro_energy: FAIL' $(MACRO_BAD_DIR)/$$case.log | grep -F "$$message" || \
 	    { cat $(MACRO_BAD_DIR)/$$case.log; echo "macro_energy_bad: $$case refused without '$$message'"; exit 1; }; \
 	done
+	@grep '^OWN counted_power_mw .* FAIL' $(MACRO_BAD_DIR)/above_limit.log
 	@echo "macro_energy_bad refused, as expected"

@@ -78,15 +78,15 @@ def read_instances(path):
     return rows
 
 
-def read_workload(path):
+def read_figure(path, name):
     try:
         report = json.loads(read_text(path, "sign-off report"))
     except json.JSONDecodeError as error:
         raise Refused(f"{path}: cannot parse ({error})")
     figures = report.get("figures") if isinstance(report, dict) else None
-    value = figures.get("workload_ns") if isinstance(figures, dict) else None
-    if isinstance(value, bool) or not isinstance(value, (int, float)) or not value > 0:
-        raise Refused(f"report.json has no figure workload_ns ({path})")
+    value = figures.get(name) if isinstance(figures, dict) else None
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) or not value > 0:
+        raise Refused(f"report.json has no figure {name} ({path})")
     return float(value)
 
 
@@ -336,6 +336,7 @@ def main():
     parser.add_argument("--counts", required=True, help="MACRO lines of the monitor")
     parser.add_argument("--liberty", nargs="+", required=True, help="typical-corner Liberty of the macros")
     parser.add_argument("--run", required=True, help="sign-off output folder")
+    parser.add_argument("--limit-mw", type=float, help="limit of the level's power with the SRAMs counted")
     arguments = parser.parse_args()
 
     try:
@@ -346,7 +347,9 @@ def main():
             cells.update(read_cell_energies(path))
         counts = read_counts(arguments.counts)
         instances = read_instances(os.path.join(arguments.run, "power", "instances.tsv"))
-        workload_ns = read_workload(os.path.join(arguments.run, "report.json"))
+        report = os.path.join(arguments.run, "report.json")
+        workload_ns = read_figure(report, "workload_ns")
+        power_mw = read_figure(report, "power_mw") if arguments.limit_mw is not None else None
 
         # every macro of the table must be counted, and every counted macro must be in the table
         for name in sorted(counts):
@@ -409,6 +412,21 @@ def main():
     for row in rows + [totals]:
         print(f"{row[0]:<{width}}" + "".join(f"{value:>12}" for value in row[1:6])
               + f"{row[6]:>12.1f}{row[7]:>12.3f}{row[8]:>12.3f}")
+    if arguments.limit_mw is None:
+        return 0
+
+    # level total with the SRAMs counted
+    counted_mw = power_mw - totals[8] + totals[7]
+    verdict = "PASS" if counted_mw <= arguments.limit_mw else "FAIL"
+    limit = f"{arguments.limit_mw:g}" + ("" if "." in f"{arguments.limit_mw:g}" else ".0")
+    print()
+    print(f"level power {power_mw:.3f} mW by sign-off, less its {totals[8]:.3f} mW of SRAMs, plus {totals[7]:.3f} mW "
+          f"counted: {counted_mw:.3f} mW")
+    print(f"OWN counted_power_mw {counted_mw:.3f} limit {limit} {verdict} "
+          f"sign-off {power_mw:.3f} mW, SRAMs {totals[8]:.3f} mW by sign-off and {totals[7]:.3f} mW counted")
+    if verdict == "FAIL":
+        print(f"macro_energy: FAIL counted total {counted_mw:.3f} mW is above the limit {limit} mW", file=sys.stderr)
+        return 1
     return 0
 
 
