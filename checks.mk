@@ -141,12 +141,14 @@ signoff-frozen: final
 	$(MAKE) handoff check-views HANDOFF_NAME=frozen
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks own-checks-bad
+	$(MAKE) macro-energy LEVEL=frozen
 
 signoff-eco: signoff-frozen
 	$(MAKE) eco eco-check-gds eco-record-compare
 	$(MAKE) handoff check-views HANDOFF_NAME=eco
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks-eco own-checks-eco-bad
+	$(MAKE) macro-energy LEVEL=eco
 
 # The register query must leave out a spare flop whose clock pin is tied, which the query of
 # release 1.1 took with an infinite arrival, and the arrival query must stop on that pin.
@@ -187,6 +189,7 @@ signoff-metal: signoff-eco
 	$(MAKE) handoff check-views HANDOFF_NAME=metal
 	signoff run $(SIGNOFF_METAL_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) metal-record-compare own-checks-metal own-checks-metal-bad
+	$(MAKE) macro-energy LEVEL=metal
 
 # A stage summary takes its router markers from the report of its own detailed_route run, and a
 # missing report stops it.

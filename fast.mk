@@ -41,3 +41,4 @@ signoff-fast: fast-source
 	$(MAKE) handoff check-views HANDOFF_NAME=fast
 	signoff run $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks-fast own-checks-fast-bad
+	$(MAKE) macro-energy LEVEL=fast

@@ -43,27 +43,15 @@ $(MACRO_COUNTS_frozen): $(RTL_FILES) tb/valbonne_rng_tb.sv $(wildcard tests/case
 	grep '^MACRO ' $(dir $@)workload.log > $@.new || { echo "the monitor printed no macro state"; exit 1; }
 	mv $@.new $@
 
-# The fast grade runs its own bench copy and vectors on the RTL with the defines and core clock
-# period of its design file, which make fast-source writes. The simulator's options are those of
-# the locked bench's run.
-MACRO_FAST_SRC = build/fast/src
-MACRO_FAST_DESIGN = $(MACRO_FAST_SRC)/design.json
-MACRO_FAST_BENCH = $(MACRO_FAST_SRC)/tb/valbonne_rng_tb.sv
-MACRO_FAST_VECTORS = $(MACRO_FAST_SRC)/tests/cases/bench
-MACRO_BENCH_HEAD = $(filter-out $(RTL_FILES) tb/valbonne_rng_tb.sv +period_ns=%,$(BENCH_SIM))
-MACRO_FAST_SOURCES = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-  defines = design["defines"]; \
-  defines = [f"{name}={value}" for name, value in defines.items()] if isinstance(defines, dict) else defines; \
-  period = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"]; \
-  print(" ".join(["-D" + define for define in defines] + design["files"] + [f"+period_ns={period[0]}"]))' \
-  $(MACRO_FAST_DESIGN)
-
-$(MACRO_COUNTS_fast): $(MACRO_FAST_DESIGN) $(MACRO_FAST_BENCH) $(RTL_FILES) tests/power/macro_monitor.sv
+# The fast grade runs its own bench copy, whose vectors are its default, on the RTL with the
+# grade's defines and clock, from the design file that make fast-source writes.
+$(MACRO_COUNTS_fast): BENCH_DEFINES = $(FAST_DEFINES)
+$(MACRO_COUNTS_fast): BENCH_FILE = $(FAST_SRC)/tb/valbonne_rng_tb.sv
+$(MACRO_COUNTS_fast): BENCH_PERIOD_NS = $(FAST_PERIOD_NS)
+$(MACRO_COUNTS_fast): $(FAST_SRC)/design.json $(RTL_FILES) tests/power/macro_monitor.sv
 	mkdir -p $(dir $@)
-	sources="$$($(MACRO_FAST_SOURCES))" && test -n "$$sources" || { echo "$(MACRO_FAST_DESIGN) cannot be read"; exit 1; }; \
-	  echo "fast sources: $$sources"; \
-	  $(MACRO_BENCH_HEAD) $$sources $(MACRO_FAST_BENCH) +vectors=$(MACRO_FAST_VECTORS) +test=workload \
-	  tests/power/macro_monitor.sv > $(dir $@)workload.log 2>&1 || { tail -n 20 $(dir $@)workload.log; exit 1; }
+	$(BENCH_SIM) +test=workload tests/power/macro_monitor.sv > $(dir $@)workload.log 2>&1 || \
+	  { tail -n 20 $(dir $@)workload.log; exit 1; }
 	@grep -q '^BENCH PASS' $(dir $@)workload.log || \
 	  { tail -n 20 $(dir $@)workload.log; echo "the workload run did not pass"; exit 1; }
 	grep '^MACRO ' $(dir $@)workload.log > $@.new || { echo "the monitor printed no macro state"; exit 1; }
