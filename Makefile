@@ -7,9 +7,9 @@ SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 # A level other than the base grade gives the folder of the settings that it changes, and the
-# kit files that it reads in place of the installed kit's.
+# files that it reads beyond the base grade's, such as the later kit.
 LEVEL_SETTINGS ?=
-LEVEL_KIT_FILES ?=
+LEVEL_FILES ?=
 level_settings = $(if $(LEVEL_SETTINGS),$(wildcard $(addprefix $(LEVEL_SETTINGS)/,$(addsuffix .tcl,$(1)))))
 FLOW_ENV = FLOW_BUILD=$(FLOW) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_HOOKS=$(FLOW_HOOKS) $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS=$(LEVEL_SETTINGS) KIT_UPDATE=$(KIT_UPDATE))
@@ -54,7 +54,7 @@ $(FLOW)/$(1).odb: $(FLOW)/$(1).key | $(3)
 endef
 
 $(eval $(call stage,1_floorplan,$(NETLIST) $(SDC) $(COMMON) $(BLOCK)/floorplan.tcl $(BLOCK)/settings/floorplan.tcl \
-  $(call level_settings,kit floorplan) $(LEVEL_KIT_FILES),,floorplan))
+  $(call level_settings,kit floorplan) $(LEVEL_FILES),,floorplan))
 $(eval $(call stage,2_scan,$(FLOW)/1_floorplan.key $(BLOCK)/scan.tcl $(BLOCK)/settings/scan.tcl \
   $(call level_settings,scan),$(FLOW)/1_floorplan.odb,scan))
 $(eval $(call stage,3_pdn,$(FLOW)/2_scan.key $(BLOCK)/pdn.tcl $(BLOCK)/settings/pdn.tcl \

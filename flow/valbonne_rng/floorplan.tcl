@@ -139,6 +139,45 @@ place_pin -pin_name $::floorplan(clock_pin) -layer $::floorplan(pin_layer_vertic
 place_pins -hor_layers $::floorplan(pin_layer_horizontal) -ver_layers $::floorplan(pin_layer_vertical) \
   -min_distance $::floorplan(pin_spacing)
 
+# A level that must fit another's footprint takes every signal pin's layer and shape from that
+# level's abstract, scan pins included, in place of the placer's choice.
+if {[info exists ::floorplan(pin_abstract)]} {
+  set input [open $::floorplan(pin_abstract)]
+  set pin ""
+  set taken 0
+  foreach line [split [read $input] \n] {
+    if {[regexp {^\s*PIN (\S+)} $line -> name]} {
+      set pin $name
+      set use SIGNAL
+      set layer ""
+    } elseif {[regexp {^\s*END (\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*USE (\w+)} $line -> name]} {
+      set use $name
+    } elseif {$pin ne "" && [regexp {^\s*LAYER (\S+)} $line -> name]} {
+      set layer $name
+    } elseif {$pin ne "" && $use eq "SIGNAL" && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x1 y1 x2 y2]} {
+      if {[$block findBTerm $pin] eq "NULL"} {
+        error "pin $pin of $::floorplan(pin_abstract) is not a port"
+      }
+      place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+      incr taken
+    }
+  }
+  close $input
+  set ports 0
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND}} {
+      incr ports
+    }
+  }
+  if {$taken != $ports} {
+    error "$::floorplan(pin_abstract) gives $taken signal pins for $ports signal ports"
+  }
+  puts "pins taken from $::floorplan(pin_abstract): $taken"
+}
+
 # Synthesis leaves one tie cell for each constant, and about two thousand of its loads are SRAM
 # pins. Every run of tie_fanout neighbouring SRAM pins gets a tie of its own, kept from later
 # repair, which would otherwise give each pin its own tie. Cell inputs stay on the old tie.

@@ -50,6 +50,7 @@ set classes [list \
   "SRAM address and data" [list -to $data_pins] \
   "rate words to NCO counters" [list -to [get_cells {u_ch0.u_nco.counter* u_ch1.u_nco.counter*}]] \
   "butterfly" [list -to [get_cells u_search.u_butterfly.*]] \
+  "fold update loop" [list -to [get_cells {u_ch0.u_fold.u_lane*.sum* u_ch1.u_fold.u_lane*.sum*}]] \
   "input ports on clk" [list -from $core_inputs] \
   "output ports on clk" [list -to $core_outputs] \
   "AXI ports" [list -from $axi_ports] \

@@ -176,13 +176,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   $out_port connect $previous
 
-  # ports beside the chain ends
-  set first [lindex $path 0]
-  set last [lindex $path end]
-  place_pin -pin_name [$in_port getName] -layer $::floorplan(pin_layer_vertical) \
-    -location [list [um [lindex $first 1]] 0] -force_to_die_boundary
-  place_pin -pin_name [$out_port getName] -layer $::floorplan(pin_layer_vertical) \
-    -location [list [um [lindex $last 1]] 0] -force_to_die_boundary
+  # ports beside the chain ends, unless the floorplan took them from another level's abstract
+  if {![info exists ::floorplan(pin_abstract)]} {
+    set first [lindex $path 0]
+    set last [lindex $path end]
+    place_pin -pin_name [$in_port getName] -layer $::floorplan(pin_layer_vertical) \
+      -location [list [um [lindex $first 1]] 0] -force_to_die_boundary
+    place_pin -pin_name [$out_port getName] -layer $::floorplan(pin_layer_vertical) \
+      -location [list [um [lindex $last 1]] 0] -force_to_die_boundary
+  }
 }
 close $list_file
 
