@@ -274,9 +274,63 @@ them. Tests named ``test_*`` are the reference model's tests in ``model/tests``,
      - ``scripts/power_breakdown.py`` (``make power-breakdown``), whose units add up to the
        sign-off total, refused on a cell in a loop, a cell that drives nothing and a table
        without a column (``make power-breakdown-bad``)
+   * - DR-23
+     - Port budgets taken as shares of the period at 130 MHz. The demodulator's output delay and
+       the wire across the die do not shrink, so the west inputs would have had 4.61 ns inside
+       the block where 3.4 ns is all that the outside leaves, the result stream 0.42 ns more and
+       AXI 0.81 ns more.
+     - high
+     - The fast grade keeps the base grade's budgets in nanoseconds: 3.4 ns west, 4.3 ns for
+       ``res_*`` and ``axi_phase``, 8.5 ns for AXI and 2.1 ns for the test ports in the
+       functional mode, 10 ns in shift.
+     - the fast level's sign-off run (``sdc`` and ``slack`` in both modes at every corner),
+       with the port classes of ``runs/fast.rst``
+   * - DR-24
+     - Floorplan and clock settings shared between the grades. A register file moved for the
+       fast grade's NCO paths would have moved the frozen DEF, stopped the ECO and the metal
+       revision on their recorded start hashes and broken the base views.
+     - high
+     - Every setting that the fast grade changes lives in ``flow/valbonne_rng_fast/settings``,
+       which each stage reads after the base settings of the same stage. The base settings are
+       unchanged.
+     - ``make final`` on the refactored flow giving the recorded frozen DEF hash, and the
+       release run rebuilding the three base DEFs with their recorded hashes
+   * - DR-25
+     - An ``ID`` set by the design file. The metal patch replaced the exact ``BLOCK_ID`` line and
+       would no longer apply, the locked bench would fail on the fast level by design, and a copy
+       of the base design file would run the workload at 8.51 ns.
+     - high
+     - ``ID`` is built from the ``RNG_GRADE`` and ``RNG_MASK_REVISION`` defines, whose defaults
+       give 0x524E4701. The metal patch sets the mask revision at the define's default line, and
+       the fast design file sets ``RNG_GRADE=1`` and ``clk`` at 7.69 ns. Each level runs its own
+       bench, and the fast copy differs from the locked bench only in the expected ``ID``.
+     - ``make fast-bench`` (in CI: the locked bench on the fast RTL fails at both ``ID`` reads
+       and nowhere else), the base and metal netlists byte-identical to release 1.3's, and the
+       metal level signed off in the release run
+   * - DR-26
+     - The power goal held on sign-off's figure alone, which prices the SRAMs as if their
+       enables were independent. At 130 MHz the counted figure could reach 49 mW and still pass
+       sign-off by 12 mW, while the integration notes tell the chip to budget the counted figure.
+     - medium
+     - ``make macro-energy LEVEL=...`` holds each level's total with the SRAMs counted by access
+       to its own limit (44.0 mW base, 48.5 mW fast), and fails above it.
+     - ``make macro-energy`` in each level's sign-off sequence, and its above-limit case in
+       ``make macro-energy-bad`` (CI)
+   * - DR-27
+     - A kept power grid with moved macros. Each SRAM's Metal5 grid is built over its Metal4
+       supply pins, so a moved fold bank would be left unconnected or its straps would move.
+     - medium
+     - The fast grade keeps the TopMetal1 straps and the core's Metal5 pattern, the SRAM grids
+       follow the macros, and IR drop is signed off again.
+     - the fast level's sign-off ``macros``, ``grid`` and ``ir`` checks, and
+       ``scripts/compare_outline.py`` (own check ``outline``), which holds the outline, pins and
+       TopMetal1 straps to the base frozen DEF and refuses ``tests/cases/outline_bad.def``
 
 The plan's power recovery of release 1.3 was reviewed the same way before any change, with the
-landed design to read as well. DR-19 to DR-22 are its findings.
+landed design to read as well. DR-19 to DR-22 are its findings. The faster speed grade of
+release 1.4 was reviewed in the same way, and DR-23 to DR-27 are its findings. That review also
+corrected the SRAMs' address and data setup, which is negative at the slow corner, so that hold
+governs those pins and only MEN, WEN and REN have positive setup.
 
 The review of the spare cells also corrected three smaller points: a group's ties serve at most
 8 pins each, as every tie of the block does; each group holds two spare antenna diodes, because
