@@ -13,7 +13,7 @@ FAST_COPIED = tb/valbonne_rng_tb.sv tb/gen_vectors.py $(wildcard model/valbonne_
 fast-source: $(FAST_SRC)/design.json
 
 # bench copy
-$(FAST_SRC)/source.key: $(FAST_PATCH) $(FAST_COPIED) rtl/rng_pkg.sv design.json eco/design_copy.py FORCE
+$(FAST_SRC)/source.key: $(FAST_PATCH) $(FAST_COPIED) rtl/rng_pkg.sv design.json eco/design_copy.py constraints/fast/func.sdc FORCE
 	@mkdir -p $(FAST_SRC)
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(FAST_DEFINES) $(FAST_PERIOD_NS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -28,7 +28,7 @@ $(FAST_SRC)/design.json: $(FAST_SRC)/source.key
 	patch -p1 -d $(FAST_SRC) --forward --no-backup-if-mismatch < $(FAST_PATCH)
 	python3 $(FAST_SRC)/tb/gen_vectors.py --out $(FAST_SRC)/tests/cases/bench
 	python3 eco/design_copy.py design.json $(FAST_SRC) --keep-rtl --period $(FAST_PERIOD_NS) \
-	  $(addprefix --define ,$(FAST_DEFINES))
+	  --sdc constraints/fast/func.sdc $(addprefix --define ,$(FAST_DEFINES))
 
 # the bench copy on the fast RTL, then the locked bench, which must fail at every ID read and
 # nowhere else

@@ -545,6 +545,39 @@ used to ``build/metal/spares_used.txt``, for the own spare check, and every spar
 touched to ``build/metal/metal_changes.tsv``, from which ``make metal-record`` writes
 ``runs/metal_changes.txt`` and the figures of ``runs/metal.rst``.
 
+Fast grade
+----------
+
+The 130 MHz grade runs the same stage scripts as the frozen level into ``build/fast``, with its
+own netlist, constraints and kit (``make fast-final``). Synthesis reads the later kit's slow
+Liberty and technology LEF, ``constraints/fast/func.sdc`` at 7.69 ns and the defines
+``RNG_GRADE=1 RNG_MASK_REVISION=1``, and bars the banned masters, which the later kit's views
+no longer hold (``make fast-synth``). Every stage sources the base settings of its stage and then
+the file of the same name in ``flow/valbonne_rng_fast/settings``, which holds only what the grade
+changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``kit.tcl``
+     - technology and cell LEF, cell Liberty at each corner, wire values and extraction rules of
+       the later kit release in ``build/kit_update``
+   * - ``floorplan.tcl``
+     - every signal pin, scan pins included, is placed where the base grade's committed abstract
+       ``views/frozen/valbonne_rng.lef`` has it, on the same layer and with the same shape
+
+Macro places, the power grid, placement, the clock tree with its SRAM leads, repair and the
+spare grid are those of the base grade, because the first placement at 7.69 ns met the period
+with them (``runs/fast.rst``). The pin placer and the scan stitch would have placed 243 pins
+elsewhere, because they follow the netlist, so the grade takes the pins from the base abstract
+instead, and the stitch leaves the scan ports where they are. The SRAM grids follow the macros'
+places, which are unchanged, so the grade's TopMetal1 straps, the core's Metal5 pattern and the
+pins equal those of the base frozen DEF (own check ``outline``). The grade's stages key on its
+settings folder, its kit files and the base abstract as well, and the base stages do not read
+them, so the frozen DEF keeps its recorded hash.
+
 Routing
 -------
 
@@ -717,7 +750,9 @@ Flow
      - ``scripts/def_to_gds.py``
      - ``final.gds``
 
-Settings are kept by stage in ``flow/valbonne_rng/settings``. Each stage has a key holding a
+Settings are kept by stage in ``flow/valbonne_rng/settings``, and a level other than the base
+grade names a folder of its own in ``LEVEL_SETTINGS``, whose file of the same stage is read after
+the base one. Each stage has a key holding a
 hash of its scripts, its settings, the key of the stage before it and the layout command, and
 it runs again only when that key changes, so a change in placement settings starts from the
 stored power grid. The thread count is pinned by ``THREADS`` (8 by default), so runs repeat

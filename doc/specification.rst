@@ -49,6 +49,42 @@ Targets
    * - Power
      - at most 44.0 mW on the bench workload (see Power)
 
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in two speed grades, built from the same RTL. The base grade runs at 117.5 MHz
+and is hardened three times: the frozen level on the installed kit, the kit-update ECO and the
+metal revision of that ECO. The fast grade, the level ``valbonne_rng_fast``, runs at 130 MHz and
+is a new mask set, built from the RTL on the later kit release, so that no ECO follows it. Every
+target above holds for both grades, except the clocks and the power limit below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Quantity
+     - Base grade
+     - Fast grade
+   * - ``clk``, functional mode
+     - 117.5 MHz (8.51 ns)
+     - 130.0 MHz (7.69 ns)
+   * - ``axi_clk``
+     - 58.75 MHz (17.02 ns)
+     - 65.0 MHz (15.38 ns)
+   * - Power on the bench workload
+     - at most 44.0 mW
+     - at most 48.5 mW, the base limit scaled by the clock and rounded down
+   * - ``ID`` reset value
+     - 0x524E4701 (0x524E4702 after the metal revision)
+     - 0x524E4711
+
+The uncertainty, the scan shift clock (40 ns), the clock-tree limits and the port budgets stay
+as they are in nanoseconds, because the reference's jitter, the distance from the clock pin, the
+demodulator's output delay and the wire across the die do not change with the period. The fast
+grade keeps the base grade's outline, pins, pin layers and order, and TopMetal1 straps, so that
+the chip can take either grade into the same floorplan. At 130 MHz a search of 12,417 cycles
+takes 95.5 us and the 16,000-cycle limit 123 us.
+
 Function
 --------
 
@@ -1017,7 +1053,9 @@ The power target is sign-off's figure for the final netlist with extracted paras
 typical corner (1.20 V, 25 C), in functional mode, over the whole ``+test=workload`` run of the
 bench: 181,581 core cycles, in which both channels fold for 6.8%, the search engine is busy for
 80.7% with twelve searches, a channel tracks for 50.7% and 2.2% are idle. The limit is 44.0 mW
-at every level.
+at every level of the base grade, and 48.5 mW for the fast grade, whose workload runs at 7.69 ns.
+Sign-off prices the SRAMs by the duty of each enable pin, which understates them, so the same
+limit also holds for the total with the SRAMs counted by access (``make macro-energy``).
 
 Most of the power follows the search engine. The design keeps it low as follows.
 

@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--keep-rtl", action="store_true", help="name the repository's RTL, not the copy's")
     parser.add_argument("--period", type=float, help="period and target of the first clock, in ns")
     parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE", help="RTL define, repeatable")
+    parser.add_argument("--sdc", help="the level's functional constraints, in place of the flow's")
     arguments = parser.parse_args()
     design = json.loads(pathlib.Path(arguments.source).read_text())
     copy = pathlib.PurePosixPath(arguments.copy)
@@ -51,6 +52,10 @@ def main():
     if arguments.period is not None:
         design["clocks"][0]["period_ns"] = arguments.period
         design["clocks"][0]["target_ns"] = arguments.period
+    if arguments.sdc:
+        if not pathlib.Path(arguments.sdc).is_file():
+            sys.exit(f"design_copy: {arguments.sdc} is missing")
+        design["flow"]["sdc"] = [arguments.sdc]
     if arguments.define:
         for define in arguments.define:
             if not re.fullmatch(r"[A-Za-z_]\w*=\d+", define):
