@@ -8,7 +8,7 @@ SIGNOFF_FLAGS ?=
 # the landing checks, in the order of their cost
 ci: model-tests unit-tests search-idle-bad channel-reset-bad vectors-check bench-bad fast-bench kit-update-bad check-views-bad \
   function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad \
-  drc-extra-bad power-breakdown-bad macro-energy-bad outline-compare-bad router-report-bad equivalence-placed early \
+  drc-extra-bad power-breakdown-bad macro-energy-bad outline-compare-bad abstract-compare-bad router-report-bad equivalence-placed early \
   fast-ci-place fast-check-floorplan fast-equivalence-placed fast-early
 
 model-tests:
@@ -237,3 +237,29 @@ outline-compare-bad:
 	@grep -q "^OWN outline_die_changes - limit 0 FAIL (.*missing.def is missing)" $(OUTLINE_BAD_DIR)/missing.log || \
 	  { cat $(OUTLINE_BAD_DIR)/missing.log; exit 1; }
 	@echo "outline_bad refused by each fault's line, the moved macro passed, and a missing or unparsed DEF refused, as expected"
+
+# The fast grade's abstract must equal the base grade's committed one in size and pins. The bad
+# case is the small base abstract with a wider outline, a moved pin, a pin on another layer, a
+# pin of the other direction and a missing pin, and each must be named.
+ABSTRACT_BAD = build/abstract_bad
+ABSTRACT_FAULTS = 'size 1810.0 x 500.0' 'pin clk is missing' "pin data_in[0] shapes [('Metal3', (0.0, 104.68" \
+  "pin data_out[0] shapes [('Metal4'" 'pin enable is OUTPUT'
+.PHONY: abstract-compare abstract-compare-bad
+
+abstract-compare:
+	python3 scripts/compare_abstract.py --base views/frozen/valbonne_rng.lef --lef build/handoff/fast/valbonne_rng.lef
+
+abstract-compare-bad:
+	@mkdir -p $(ABSTRACT_BAD)
+	@sed -e 's/SIZE 1800 BY 500/SIZE 1810 BY 500/' -e 's/RECT  0 100.48 0.72 100.68/RECT  0 104.68 0.72 104.88/' \
+	  -e '/PIN data_out\[0\]/,/END data_out\[0\]/s/LAYER Metal3/LAYER Metal4/' \
+	  -e '/PIN enable/,/END enable/s/DIRECTION INPUT/DIRECTION OUTPUT/' -e '/  PIN clk/,/  END clk/d' \
+	  tests/cases/abstract_base.lef > $(ABSTRACT_BAD)/abstract_bad.lef
+	@python3 scripts/compare_abstract.py --base tests/cases/abstract_base.lef --lef tests/cases/abstract_base.lef \
+	  > $(ABSTRACT_BAD)/base.log || { cat $(ABSTRACT_BAD)/base.log; echo "the base abstract was refused"; exit 1; }
+	@if python3 scripts/compare_abstract.py --base tests/cases/abstract_base.lef --lef $(ABSTRACT_BAD)/abstract_bad.lef \
+	  > $(ABSTRACT_BAD)/bad.log; then echo "the bad abstract passed"; exit 1; fi
+	@for fault in $(ABSTRACT_FAULTS); do \
+	  grep -F "FAIL abstract $$fault" $(ABSTRACT_BAD)/bad.log || { echo "abstract_bad: no fault $$fault"; exit 1; }; \
+	done
+	@echo "abstract_bad refused, as expected"

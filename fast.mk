@@ -38,7 +38,7 @@ fast-early: fast-ci-place fast-source
 .PHONY: signoff-fast
 signoff-fast: fast-source
 	$(MAKE) fast-final fast-bench
-	$(MAKE) handoff check-views HANDOFF_NAME=fast
+	$(MAKE) handoff check-views abstract-compare HANDOFF_NAME=fast
 	signoff run $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks-fast own-checks-fast-bad
 	$(MAKE) macro-energy LEVEL=fast

@@ -10,6 +10,12 @@ ECO database. A third level, the metal revision ``valbonne_rng_metal``, is the E
 its revision field raised by rewiring spare cells in the metal layers only, and shows that a fix
 after tape-out needs no new base layers.
 
+A faster speed grade, the level ``valbonne_rng_fast``, runs the same RTL at 130 MHz. It is a new
+mask set, built from the RTL on the later kit release, and it keeps the base grade's outline,
+signal pins (names, edges, places, layers and order) and TopMetal1 supply straps, so the chip can
+take either grade into the same floorplan. Its macros, SRAM grids, clock tree and cells are its
+own, and ``ID`` tells the grades apart at run time.
+
 Databases
 ---------
 
@@ -31,15 +37,19 @@ Databases
      - the later release, as for the ECO
      - ``make metal``, into ``build/metal``, from the signed-off ECO database, with the RTL,
        bench and interface changes of ``eco/metal_revision.patch`` applied to a copy
+   * - fast grade
+     - the later release, as for the ECO
+     - ``make fast-final``, into ``build/fast``, from the RTL with ``RNG_GRADE=1`` at 7.69 ns
 
-The three levels are signed off against the same limits. ``README.md`` gives the figures and the
-commit of each, ``runs/eco.rst`` lists every instance that the ECO added or resized, and
+The three levels of the base grade are signed off against the same limits, and the fast grade
+against its own, which differ in the clocks and the power limit alone. ``README.md`` gives the
+figures and the commit of each, ``runs/eco.rst`` lists every instance that the ECO added or resized, and
 ``runs/metal.rst`` the spares and nets of the metal revision.
 
 Views
 -----
 
-``make handoff HANDOFF_NAME=NAME``, with ``frozen``, ``eco`` or ``metal``, writes the views of one
+``make handoff HANDOFF_NAME=NAME``, with ``frozen``, ``eco``, ``metal`` or ``fast``, writes the views of one
 database into ``build/handoff/NAME``, and ``make views`` copies the LEF, Liberty and SDC views into
 ``views/NAME``, where they are committed. The sign-off command compares the committed views with
 the rebuilt ones. ``make check-views`` checks each set against its database.
@@ -136,6 +146,11 @@ SRAM clock pins included, are given in ``README.md``.
 ``axi_clk`` is made inside the block from ``clk``. ``axi_phase`` tells the chip which core edge
 starts an AXI cycle, as :doc:`interface` describes.
 
+The base grade runs ``clk`` at 117.5 MHz (8.51 ns) and ``axi_clk`` at 58.75 MHz. The fast grade
+runs ``clk`` at 130 MHz (7.69 ns) and ``axi_clk`` at 65 MHz, with the same uncertainty, the same
+scan shift clock and the same insertion-delay and skew limits. The views of each grade carry its
+own clock.
+
 Port budgets
 ------------
 
@@ -175,7 +190,9 @@ Port budgets
      - ``clk`` at 40 ns
 
 Minimum delays are 0 ns. Every input is driven by a ``sg13g2_buf_4`` and every output loads 10 fF
-in the block's own sign-off. The integration SDCs hold the same figures.
+in the block's own sign-off. The integration SDCs hold the same figures. Both grades have the
+same budgets in nanoseconds, so the chip's paths to and from the block keep their delays when
+the fast grade is taken, and only the block's share inside it shrinks with the period.
 
 Resets, test mode and scan
 --------------------------

@@ -7,7 +7,9 @@ skew with the SRAM clock pins included, the area of hold repair, the utilization
 isolation of every port by a buffer of its own, and the spare cells. Three more
 judge the ECO database against the frozen one: no banned cell, an unchanged power grid, and the
 macros and unresized cells in their frozen places. The metal revision is judged by the same
-scripts against the ECO database. Their limits are those of the specification's
+scripts against the ECO database. The fast grade is judged by the first seven with its own
+constraints, by the census of banned cells, and by a comparison of its outline, pins and
+TopMetal1 straps with the base frozen DEF. Their limits are those of the specification's
 Targets table and of the kit update. Each script prints one line per figure, and
 ``scripts/own_checks.py`` runs them all, prints the lines together and writes them to
 ``build/own/NAME.json``.
@@ -76,6 +78,11 @@ Targets table and of the kit update. Each script prints one line per figure, and
      - ``scripts/compare_placement.py``
      - 0 macros or unresized cells moved
      - ``build/eco/final.def`` against ``build/flow/final.def``
+   * - ``outline_die_changes``, ``outline_pin_changes``, ``outline_strap_changes``,
+       ``outline_core_metal5_changes``
+     - ``scripts/compare_outline.py``
+     - 0 each
+     - ``build/fast/final.def`` against ``build/flow/final.def``
 
 Running the checks
 ------------------
@@ -89,9 +96,12 @@ The runner is started from the project root, with the simulator and layout comma
     python3 scripts/own_checks.py --layout build/eco --name valbonne_rng_eco --frozen build/flow \
         --floorplan build/flow/floorplan.def --chains build/flow/scan_chains.txt   # the ECO database
 
-``make own-checks`` and ``make own-checks-eco`` run the two databases, ``make own-checks-bad``
-and ``make own-checks-eco-bad`` the bad cases. ``--name`` names the sign-off configuration whose
-slow-corner extraction the clock check reads.
+``make own-checks``, ``make own-checks-eco``, ``make own-checks-metal`` and ``make
+own-checks-fast`` run the four databases, and the same targets with ``-bad`` the bad cases.
+``--name`` names the sign-off configuration whose slow-corner extraction the clock check reads.
+For the fast grade ``--sdc constraints/fast/func.sdc`` gives the clock check its constraints,
+``--base`` names the frozen DEF of the outline comparison, and ``--banned`` runs the census of
+banned cells without a frozen database.
 
 A line reads ``OWN clock_insertion_ns 2.086 limit 2.7 PASS``. The verdict is ``PASS``, ``FAIL``
 or ``INFO`` for a figure without a limit. A missing input file, a build that fails or a script
@@ -412,6 +422,27 @@ on), and counts the delay gates, ``sg13g2_buf_1`` and ``sg13g2_inv_1`` among the
 ``--limit-banned 0`` it judges the ECO database. The case ``tests/cases/banned_cell.def`` holds
 one delay gate and fails.
 
+Outline, pins and straps
+------------------------
+
+``scripts/compare_outline.py`` holds a level's DEF to the base frozen DEF, so that the chip can
+take either grade into one floorplan. It compares the die area, every signal and supply pin
+(direction, use, layers, shapes, place, orientation and the order of the PINS section), the
+TopMetal1 wires of ``VDD`` and ``VSS``, and the TopVia1 vias and core Metal5 wires outside the
+macro bands. A band is a macro's outline and halo, widened by one strap pitch and width across
+the straps and by one row along them. Inside it the SRAM grids, the ends of the core stripes and
+the rail stacks follow the macro, which the fast grade may move, so they are left out and counted.
+The case ``tests/cases/outline_bad.def`` (written by ``tests/cases/outline_bad.py``) has a wider
+die, a moved pin, a pin on another layer, two pins in swapped order, a moved TopMetal1 strap and
+a moved Metal5 stripe, and ``make outline-compare-bad`` requires a line for each fault. A case
+whose macro moved with its SRAM grid must pass.
+
+``scripts/compare_abstract.py`` (``make abstract-compare``) holds the fast grade's LEF abstract
+to the base grade's committed one in size and in every pin's direction, use, layers and shapes.
+Its bad case, written by ``make abstract-compare-bad`` from ``tests/cases/abstract_base.lef``, has
+a wider outline, a moved pin, a pin on another layer, a pin of the other direction and a missing
+pin, and each must be named.
+
 Power grid
 ----------
 
@@ -440,11 +471,16 @@ into the three SRAM wrappers (``tests/power/macro_monitor.sv``), which counts ev
 each macro's clock by the state of its pins, and ``scripts/macro_energy.py`` prices each count at
 the rise energy of the clock pin's ``internal_power`` group whose ``when`` condition the state
 meets, in the typical Liberty of the macro. It prints each macro's counted power beside sign-off's
-figure from a run's ``power/instances.tsv``. It judges no target, and stands beside the power goal
-as the figure for the chip's budget (``runs/power.rst``). ``make macro-energy-bad`` feeds it nine
-small cases, among them a state that no ``when`` group matches, a missing Liberty file, an
-unparsed line, an unknown enable after a known state and an instance missing from the power
-table, and each must be refused with its message.
+figure from a run's ``power/instances.tsv``. The level's total with the SRAMs counted is
+sign-off's total less sign-off's SRAM power plus the counted SRAM power, and it must not exceed
+the level's ``power_mw`` goal: 44.0 mW for the frozen, ECO and metal levels and 48.5 mW for the
+fast grade (``make macro-energy LEVEL=frozen|eco|metal|fast``, in each level's sign-off sequence).
+The base levels share one count, because the metal revision changes ``ID`` and no SRAM access,
+and the fast grade counts its own bench copy at 7.69 ns. ``make macro-energy-bad`` feeds it
+eleven small cases, among them a state that no ``when`` group matches, a missing Liberty file,
+an unparsed line, an unknown enable after a known state, an instance missing from the power
+table, a total above the limit and a run without a power figure, and each must be refused with
+its message.
 
 The power breakdown (``make power-breakdown``) is described in ``runs/power.rst``; its bad cases
 (``make power-breakdown-bad``) are a cell in a combinational loop, a cell whose output drives
