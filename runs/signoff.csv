@@ -29,6 +29,21 @@ valbonne_rng_eco,setup_slack_ns,0.643309
 valbonne_rng_eco,synth_cells,29986
 valbonne_rng_eco,timed_endpoints,30360
 valbonne_rng_eco,wire_length_um,2.72984e+06
+valbonne_rng_fast,bench_cycles_per_sample,3
+valbonne_rng_fast,bench_search_cycles,12417
+valbonne_rng_fast,cell_area_um2,783071
+valbonne_rng_fast,core_area_um2,3.45913e+06
+valbonne_rng_fast,die_area_um2,3.54259e+06
+valbonne_rng_fast,excepted_endpoints,10
+valbonne_rng_fast,exceptions,8
+valbonne_rng_fast,hold_slack_ns,0.084329
+valbonne_rng_fast,max_delays_ns,4
+valbonne_rng_fast,period_ns,7.69
+valbonne_rng_fast,power_mw,33.9686
+valbonne_rng_fast,setup_slack_ns,0.317593
+valbonne_rng_fast,synth_cells,30650
+valbonne_rng_fast,timed_endpoints,30360
+valbonne_rng_fast,wire_length_um,2.7402e+06
 valbonne_rng_metal,bench_cycles_per_sample,3
 valbonne_rng_metal,bench_search_cycles,12417
 valbonne_rng_metal,cell_area_um2,769485
