@@ -148,8 +148,9 @@ starts an AXI cycle, as :doc:`interface` describes.
 
 The base grade runs ``clk`` at 117.5 MHz (8.51 ns) and ``axi_clk`` at 58.75 MHz. The fast grade
 runs ``clk`` at 130 MHz (7.69 ns) and ``axi_clk`` at 65 MHz, with the same uncertainty, the same
-scan shift clock and the same insertion-delay and skew limits. The views of each grade carry its
-own clock.
+scan shift clock and the same insertion-delay and skew limits. The fast grade's tree reaches its
+port registers at a mean of about 2.22 ns at the slow corner, with its SRAMs about 0.3 ns earlier.
+The views of each grade carry its own clock.
 
 Port budgets
 ------------
@@ -257,6 +258,11 @@ understates them: counting every access of the workload and pricing it at the ma
 energies gives 16.2 mW for the nine SRAMs where sign-off gives 4.9 mW. With that count the block
 draws about 41.0 mW (frozen) and 41.7 mW (ECO), which is the figure to budget.
 ``runs/power.rst`` has both figures by unit.
+
+The fast grade draws 34.0 mW by sign-off's figure on the same workload run at 7.69 ns (1.40 ms),
+and 46.5 mW with the SRAMs counted (17.9 mW for the nine SRAMs), against its limit of 48.5 mW
+(``runs/fast.rst``). Its static IR drop is 0.086% on ``VDD`` and 0.108% on ``VSS``, computed in
+the same way.
 
 ``VDD`` and ``VSS`` are block pins on TopMetal1: 31 straps of each net, 2.2 um wide, running
 north to south at a pitch of 75.6 um, over a Metal5 grid and Metal1 rails. The block uses

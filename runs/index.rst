@@ -329,3 +329,21 @@ with ideal clocks.
      - not routed here
      - 0, 0 and 0, in 69, 66 and 64 min
      - frozen DEF a10ad13a, ECO DEF 42996f67, metal DEF 3bec7c92
+   * - ``fast.rst``, run 1 (built before commit 8e7a618)
+     - fast grade at 7.69 ns, base settings, pins by the placer; timing and layout checks of
+       sign-off passed, own outline check refused 243 moved pins
+     - 0.285 (flow, extracted)
+     - 0
+     - 0.113
+     - 9 edges over the adjusted capacity, none over full
+     - 0
+     - 30,570 synthesized; 34.262 mW
+   * - ``fast.rst``, run 3 (commit 26bc081)
+     - fast grade, pins from the base abstract, whole sign-off run with ``--record``,
+       ``SIGNOFF PASS``
+     - 0.318
+     - 0
+     - 0.084
+     - 10 edges over the adjusted capacity, none over full
+     - 0
+     - 30,650 synthesized, 783,071; 0 banned; 33.969 mW, 46.525 mW counted
