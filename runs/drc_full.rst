@@ -246,7 +246,27 @@ scripts are those of 6588c85), beside the ECO run for its first 26 minutes:
 It gives no marker either: the spare cells, their tie and the five rewired nets of the revision
 add none.
 
-Not run on release 1.3: ``make drc-full`` (whose ordinary rules are those of sign-off's DRC
-check, 0 markers on each level) and the density rules. Sign-off's own DRC run gave 0 markers on
-each of the three levels.
+Extra rules on the fast grade of release 1.4
+--------------------------------------------
+
+The fast grade's GDS (DEF sha256 e3ac5ab7acd44944, GDS sha256 6bdf16b2dbeab06e) was streamed by
+the recorded build of ``runs/fast.rst``, copied out of it, and run with the settings above and
+``DRC_EXTRA_JOBS=5`` from 05:52 to 07:07 on 2026-12-22, beside the recorded sign-off run and the
+release run. The release run of 1.4 streamed a GDS with the same hash::
+
+   build/fast_drc.gds: 2372.64 x 1493.10 um, 6 x 4 windows of 395.44 x 373.28 um with a 50.0 um border, 272 rules
+   5 windows at a time, 1 threads each, tiles of 700.0 um with a 30.0 um border, bound 10800 s
+   valbonne_rng_r2c4              10046033 shapes  exit   0  wall    1375 s  cpu    1371 s  peak    3932 MB
+   every window ran all 272 rules in tiling mode
+   wall 4513 s, processor 20865 s, largest window peak 3932 MB, peak of the running windows together 14033 MB
+   DRC markers 0 in 1 reports
+   45679 markers in 24 window reports, the farthest 0.515 um from its window's outline
+
+The merged report holds no marker, and the windows' own markers all lie within 0.52 um of their
+window's outline, from the cut. The base grade's three GDS files of release 1.4 have the DEFs of
+release 1.3, on which the extra rules gave no marker above, and were not run again.
+
+Not run on releases 1.3 and 1.4: ``make drc-full`` (whose ordinary rules are those of sign-off's
+DRC check, 0 markers on each level) and the density rules. Sign-off's own DRC run gave 0 markers
+on each level of both releases.
 

@@ -347,3 +347,19 @@ with ideal clocks.
      - 10 edges over the adjusted capacity, none over full
      - 0
      - 30,650 synthesized, 783,071; 0 banned; 33.969 mW, 46.525 mW counted
+   * - ``release.rst``, release 1.4 (commit 7abab86)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, four ``SIGNOFF PASS``
+     - 0.885 frozen, 0.643 ECO and metal, 0.318 fast
+     - 0
+     - 0.081 frozen, 0.060 ECO and metal, 0.084 fast
+     - 0
+     - 0
+     - the DEFs of the recorded runs, GDS hashes in ``release_1.4.sha256``; 29.680, 30.353, 30.353 and 33.969 mW; checkout unchanged
+   * - ``drc_full.rst``, extra rules on the fast grade
+     - kit's extra rules in tiling mode on the fast GDS of release 1.4
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - 0, in 75 min
+     - fast DEF e3ac5ab7, GDS 6bdf16b2

@@ -1,6 +1,124 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 7abab86. It adds the 130 MHz speed grade ``valbonne_rng_fast``
+(``runs/fast.rst``) beside the three levels of the base grade, whose netlists and DEFs do not
+change. A clean clone of it, with an empty home folder, ran::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+which synthesized the RTL, built the frozen database, the ECO, the metal revision with its
+patched copy and reference netlist, and the fast grade from the RTL on the later kit with its
+design file and bench copy, then the views and view checks of each, the sign-off command with
+the release bars, the own checks and the counted power of each level, and compared the ECO and
+metal records with the committed ones. It took 59 minutes on 15 cores (06:19 to 07:17 on
+2026-12-22), beside a DRC run of five threads until 07:07, and ended with exit code 0:
+
+::
+
+   check-views: PASS   (four levels)
+   SIGNOFF PASS valbonne_rng: 30 passed; not applicable: lock, frozen, levels, faults
+   OWN counted_power_mw 41.028 limit 44.0 PASS sign-off 29.680 mW, SRAMs 4.861 mW by sign-off and 16.208 mW counted
+   records: runs/eco_changes.txt and the figures of runs/eco.rst match this build (the building commit aside)
+   SIGNOFF PASS valbonne_rng_eco: 31 passed; not applicable: lock, levels, faults
+   OWN counted_power_mw 41.699 limit 44.0 PASS sign-off 30.353 mW, SRAMs 4.862 mW by sign-off and 16.208 mW counted
+   SIGNOFF PASS valbonne_rng_metal: 31 passed; not applicable: lock, levels, faults
+   records: runs/metal_changes.txt and the figures of runs/metal.rst match this build (the building commit aside)
+   OWN counted_power_mw 41.699 limit 44.0 PASS sign-off 30.353 mW, SRAMs 4.862 mW by sign-off and 16.208 mW counted
+   OWN abstract_changes 0 limit 0 PASS
+   SIGNOFF PASS valbonne_rng_fast: 30 passed; not applicable: lock, frozen, levels, faults
+   OWN counted_power_mw 46.525 limit 48.5 PASS sign-off 33.969 mW, SRAMs 5.380 mW by sign-off and 17.936 mW counted
+   make signoff left the checkout as it found it
+
+``git status`` in the clone was empty afterwards. Each ``report.json`` has ``"release": true``
+and an empty ``not_run`` list. The lock check has nothing to compare in a clone outside the
+project's work area; it passed in the recorded run of the fast grade (``runs/fast.rst``). The
+four runs compared their figures with ``runs/signoff.csv`` and the committed views with the
+rebuilt ones. Every own check passed (58 lines), and every bad case was refused (49 ``OWN bad``
+lines, the banned-cell netlist, the ``ID`` reads of the metal revision's copy and of the locked
+bench on the fast RTL). The four DEFs are byte for byte those of the recorded runs. GDS files are
+now written without time stamps, so their hashes repeat too: the frozen GDS of this run equals a
+stream of the same DEF made earlier on another build, and the fast GDS is the one that the extra
+DRC rules ran on (``runs/drc_full.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO
+     - Metal revision
+     - Fast grade
+   * - Clock (ns)
+     - 8.51
+     - 8.51
+     - 8.51
+     - 7.69
+   * - Power, bench workload (mW); with the SRAMs counted (own)
+     - 29.680; 41.028
+     - 30.353; 41.699
+     - 30.353; 41.699
+     - 33.969; 46.525
+   * - Setup WNS, slow (ns)
+     - 0.8853
+     - 0.6433
+     - 0.6433
+     - 0.3176
+   * - Hold WNS, fast, func / shift (ns)
+     - 0.1012 / 0.0805
+     - 0.0881 / 0.0596
+     - 0.0881 / 0.0596
+     - 0.0843 / 0.0843
+   * - Shift setup WNS, slow (ns)
+     - 18.488
+     - 18.439
+     - 18.439
+     - 18.452
+   * - Static IR drop, VDD / VSS
+     - 0.097% / 0.100%
+     - 0.098% / 0.106%
+     - 0.098% / 0.106%
+     - 0.086% / 0.108%
+   * - Longest search (cycles), cycles per sample
+     - 12,417; 3.000
+     - 12,417; 3.000
+     - 12,417; 3.000
+     - 12,417; 3.000
+   * - Clock insertion, skew (own, ns)
+     - 2.297, 0.486
+     - 2.345, 0.513
+     - 2.345, 0.513
+     - 2.328, 0.474
+   * - Hold buffers (own, share of cell area)
+     - 1.53%
+     - 2.87%
+     - 2.87%
+     - 3.66%
+   * - Spare reach (own, um)
+     - 182.5
+     - 182.5
+     - 182.5
+     - 181.7
+   * - DEF sha256
+     - a10ad13a27088ed6
+     - 42996f670f8c7b38
+     - 3bec7c926d352348
+     - e3ac5ab7acd44944
+   * - GDS sha256
+     - af81ae2a6d2cf706
+     - b292df7dc280a77e
+     - 35fbcd3b6317c6d1
+     - 6bdf16b2dbeab06e
+
+``runs/release_1.4.sha256`` holds the whole hashes of the four DEFs and GDS files, so that a
+later build can be checked with ``sha256sum -c runs/release_1.4.sha256``.
+
+A clean clone of 7abab86 with an empty home folder also ran ``.ci/run`` (``make ci`` with
+``THREADS=4``): exit code 0 in 5 min 35 s.
+
 Release 1.3
 -----------
 

@@ -16,9 +16,11 @@ the base grade's outline, pins and supply straps, so the chip can take either gr
 
 ## Targets and results
 
-Release 1.4 adds the fast grade. Its figures below come from the whole sign-off run with
-`--record` of commit 26bc081, which ended `SIGNOFF PASS valbonne_rng_fast: 30 passed`
-(`runs/fast.rst`, `runs/signoff.csv`), and from the own checks on the same layout. The base
+Release 1.4 is commit `7abab86`, whose release run from a clean clone ended `SIGNOFF PASS` on
+all four levels (`runs/release.rst`). It adds the fast grade. The fast grade's figures below come
+from the whole sign-off run with `--record` of commit 26bc081, which ended `SIGNOFF PASS
+valbonne_rng_fast: 30 passed` (`runs/fast.rst`, `runs/signoff.csv`), and from the own checks on
+the same layout; the release run rebuilt the same DEF with the same figures. The base
 grade's netlists, DEFs and figures are those of release 1.3 (commit `6588c85`): its frozen DEF,
 rebuilt on the flow of 1.4, keeps the recorded hash a10ad13a, and its netlists are byte for byte
 those of 1.3. Releases 1.3, 1.2 (`2e53059`), 1.1 (`8f896e2`) and 1.0 (`a16ef60`) can each be
@@ -50,15 +52,17 @@ own checks (`doc/own_checks.rst`).
 | Banned cells of the later kit | none in the ECO database and the fast grade | 8,169 (census in `build/flow/reports/census.rpt`) | 0 (own) | 0 (own) | 0 at every stage (own) |
 | `ID` | [7:4] grade, [3:0] mask revision | 0x524E4701 (bench) | 0x524E4701 (bench) | 0x524E4702 (bench, RTL and netlist) | 0x524E4711 (bench, RTL and netlist) |
 | DRC, LVS, antennas | clean | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations |
-| Kit's extra DRC rules | clean | 0 markers, all 272 rules in tiling mode (`runs/drc_full.rst`) | 0 markers | 0 markers | see `runs/drc_full.rst` |
+| Kit's extra DRC rules | clean | 0 markers, all 272 rules in tiling mode (`runs/drc_full.rst`) | 0 markers | 0 markers | 0 markers |
 
 ## Status
 
-The fast grade is signed off at 7.69 ns by the recorded run of commit 26bc081, the own checks
-passed on its layout and refused every bad case, and the counted power of every level is under
-its limit. The three base levels are signed off by the recorded runs of release 1.3, whose
-netlists and frozen DEF the flow of 1.4 rebuilds unchanged. The release run of 1.4, which
-rebuilds and signs off all four levels from a clean checkout, is recorded in `runs/release.rst`.
+The four levels of release 1.4 are signed off. The release run from a clean clone of 7abab86
+(`make signoff SIGNOFF_FLAGS=--release`, 59 minutes) ended `SIGNOFF PASS valbonne_rng: 30
+passed`, `SIGNOFF PASS valbonne_rng_eco: 31 passed`, `SIGNOFF PASS valbonne_rng_metal: 31 passed`
+and `SIGNOFF PASS valbonne_rng_fast: 30 passed`, rebuilt the four DEFs of the recorded runs byte
+for byte, passed every own check, refused every bad case, held every level's counted power under
+its limit, and left the checkout unchanged. The kit's extra DRC rules gave no marker on the fast
+GDS. The DEF and GDS hashes of the release are in `runs/release_1.4.sha256`.
 
 Since 1.3 (`runs/fast.rst`, findings DR-23 to DR-27 in `doc/design_review.rst`):
 
