@@ -578,6 +578,14 @@ pins equal those of the base frozen DEF (own check ``outline``). The grade's sta
 settings folder, its kit files and the base abstract as well, and the base stages do not read
 them, so the frozen DEF keeps its recorded hash.
 
+The grade's tree is built by the base clock settings on its own placement: the trunk from the
+south-west pin, the SRAM branches with their leads and the leaf clusters of eight. Routed and
+extracted at the slow corner it reaches every sink, gated registers and SRAM clock pins included,
+within 2.33 ns, with a spread of 0.47 ns, and the SRAMs lead the registers around them by 0.25 to
+0.36 ns (0.09 ns for the twiddle table). Hold buffers take 3.66% of the cell area, against 1.53%
+in the frozen database, because the later kit has no delay gates and its buffers are of drive 2
+and more.
+
 Routing
 -------
 

@@ -113,6 +113,9 @@ DRC rules ran on (``runs/drc_full.rst``).
      - 35fbcd3b6317c6d1
      - 6bdf16b2dbeab06e
 
+Commits after 7abab86 add this record, the DRC record and the README's status; none changes the
+RTL, the benches, the constraints, the flow or the checks.
+
 ``runs/release_1.4.sha256`` holds the whole hashes of the four DEFs and GDS files, so that a
 later build can be checked with ``sha256sum -c runs/release_1.4.sha256``.
 
