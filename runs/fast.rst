@@ -52,7 +52,9 @@ Run 1 was the first placement: its placed WNS of +0.108 ns was within the 5% of 
 (0.38 ns) that the plan asked for before routing, and global routing left 9 gcell edges over the
 capacity that the layer adjustments leave (10 in run 3), none over a layer's full capacity, and
 the detailed router ended with 0 markers. A sign-off run of its timing and layout checks passed
-(setup 0.292 ns, power 34.262 mW). The own outline check then refused run 2's layout: 243 of the
+(setup 0.292 ns, power 34.262 mW). A whole sign-off run of run 2 passed every check but ``record``, which
+had no row of the grade yet (``SIGNOFF FAIL``, 30 passed; setup 0.345 ns, power 33.653 mW). The
+own outline check then refused run 2's layout: 243 of the
 295 signal pins stood elsewhere than in the base frozen DEF, because the pin placer orders pins by
 the netlist and the scan stitch puts each scan port beside its chain's end::
 
