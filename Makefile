@@ -235,6 +235,7 @@ include eco.mk
 include metal.mk
 include grade.mk
 include fast.mk
+include feco.mk
 include handoff.mk
 include checks.mk
 include power.mk

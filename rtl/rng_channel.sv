@@ -37,6 +37,10 @@ module rng_channel #(
   input  logic        rec_drop,
   output logic        rec_wvalid,
   output logic [63:0] rec_word
+`ifdef RNG_TIME_TAG
+  ,
+  input  logic [47:0] time_count
+`endif
 );
 
   import rng_pkg::*;
@@ -263,6 +267,10 @@ module rng_channel #(
     .rec_drop      (rec_drop),
     .rec_wvalid    (rec_wvalid),
     .rec_word      (rec_word)
+`ifdef RNG_TIME_TAG
+    ,
+    .time_count    (time_count)
+`endif
   );
 
   rng_code_loop u_loop (

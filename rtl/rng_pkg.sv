@@ -2,6 +2,8 @@
 `ifndef RNG_GRADE
 `define RNG_GRADE 0
 `endif
+// RNG_TIME_TAG, when defined, adds the 48-bit time count, the TIMEL and TIMEH registers and the
+// time tag of every epoch record; left undefined, the RTL is that of the released levels
 `ifndef RNG_MASK_REVISION
 `define RNG_MASK_REVISION 1
 `endif
@@ -47,6 +49,11 @@ package rng_pkg;
   parameter logic [15:0] ADDR_OVERRUN1 = 16'h002C;
   parameter logic [15:0] ADDR_RECLOST = 16'h0030;
   parameter logic [15:0] ADDR_TWIDDLE = 16'h0400;
+`ifdef RNG_TIME_TAG
+  // time tags: 0x0034, 0x0038 and 0x0040 stay unmapped
+  parameter logic [15:0] ADDR_TIMEL = 16'h0044;
+  parameter logic [15:0] ADDR_TIMEH = 16'h0048;
+`endif
 
   // ID fields
   parameter logic [3:0] GRADE = `RNG_GRADE;

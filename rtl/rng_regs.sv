@@ -39,6 +39,10 @@ module rng_regs
   input  logic        reclost_set,
   input  logic [31:0] reclost_count,
   input  logic        fifo_full
+`ifdef RNG_TIME_TAG
+  ,
+  output logic [47:0] time_count
+`endif
 );
 
   logic        slot;
@@ -64,6 +68,13 @@ module rng_regs
   logic [6:0]  flags_set;
   logic [6:0]  flags_clear;
   logic [31:0] read_value;
+`ifdef RNG_TIME_TAG
+  logic        read_timel;
+  logic        write_timel;
+  logic        write_timeh;
+  logic [15:0] time_read_high;
+  logic [15:0] time_write_high;
+`endif
 
   // The request from rng_axi is held for a whole axi_clk cycle. It is taken
   // only at the core edge inside that cycle, when axi_phase is low, so it is
@@ -184,6 +195,10 @@ module rng_regs
       ADDR_OVERRUN0: read_value = overrun_count0;
       ADDR_OVERRUN1: read_value = overrun_count1;
       ADDR_RECLOST: read_value = reclost_count;
+`ifdef RNG_TIME_TAG
+      ADDR_TIMEL: read_value = time_count[31:0];
+      ADDR_TIMEH: read_value = {16'd0, time_read_high};
+`endif
       default: read_value = '0;
     endcase
   end
@@ -195,5 +210,42 @@ module rng_regs
       read_data <= read_value;
     end
   end
+
+`ifdef RNG_TIME_TAG
+  // time count: T counts core edges from the release of the core reset and wraps at 2^48. A TIMEL
+  // write taken at an edge loads {write register, written value} at that edge; a TIMEL read taken
+  // at an edge returns T as it was before that edge, and its bits 47:32 go into the read latch at
+  // the same edge. TIMEH reads return the read latch, TIMEH writes set the write register, so a
+  // read never disturbs a load in progress.
+  assign read_timel = read_now & (read_address == ADDR_TIMEL[15:2]);
+  assign write_timel = write_taken & (write_address == ADDR_TIMEL[15:2]);
+  assign write_timeh = write_taken & (write_address == ADDR_TIMEH[15:2]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_count <= '0;
+    end else if (write_timel) begin
+      time_count <= {time_write_high, write_data};
+    end else begin
+      time_count <= time_count + 48'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_read_high <= '0;
+    end else if (read_timel) begin
+      time_read_high <= time_count[47:32];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_write_high <= '0;
+    end else if (write_timeh) begin
+      time_write_high <= write_data[15:0];
+    end
+  end
+`endif
 
 endmodule

@@ -25,6 +25,10 @@ module rng_tracker #(
   input  logic        rec_drop,
   output logic        rec_wvalid,
   output logic [63:0] rec_word
+`ifdef RNG_TIME_TAG
+  ,
+  input  logic [47:0] time_count
+`endif
 );
 
   import rng_pkg::*;
@@ -54,6 +58,9 @@ module rng_tracker #(
   logic [2:0]   word_index;
   counter_set_t counter_ahead;
   counter_set_t counter_behind;
+`ifdef RNG_TIME_TAG
+  logic [47:0]  record_time;
+`endif
 
   // chip of one component, padded to 32 chips so no counter value reads past the table
   function automatic logic code_chip(input int component, input logic [4:0] position);
@@ -175,6 +182,17 @@ module rng_tracker #(
     end
   end
 
+`ifdef RNG_TIME_TAG
+  // time tag: T of the strobe's cycle, latched with the chip counters and the fraction
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_time <= '0;
+    end else if (epoch) begin
+      record_time <= time_count;
+    end
+  end
+`endif
+
   assign rec_wvalid = sending;
 
   always_comb begin
@@ -183,9 +201,24 @@ module rng_tracker #(
     rec_word[59] = 1'(CHANNEL);
     rec_word[58:56] = word_index;
     case (word_index)
+`ifdef RNG_TIME_TAG
+      3'd0: begin
+        rec_word[55:40] = record_time[15:0];
+        rec_word[39:0] = early_sum;
+      end
+      3'd1: begin
+        rec_word[55:40] = record_time[31:16];
+        rec_word[39:0] = prompt_sum;
+      end
+      3'd2: begin
+        rec_word[55:40] = record_time[47:32];
+        rec_word[39:0] = late_sum;
+      end
+`else
       3'd0: rec_word[39:0] = early_sum;
       3'd1: rec_word[39:0] = prompt_sum;
       3'd2: rec_word[39:0] = late_sum;
+`endif
       3'd3: begin
         rec_word[53:32] = record_counter;
         rec_word[31:0] = discriminator;

@@ -43,6 +43,9 @@ module valbonne_rng
   // clocks and resets
   logic axi_clk;
   logic core_rst_n;
+`ifdef RNG_TIME_TAG
+  logic [47:0] time_count;
+`endif
   logic axi_core_rst_n;
   logic axi_rst_n_sync;
   logic clk_ch0;
@@ -211,6 +214,10 @@ module valbonne_rng
     .reclost_set    (reclost_set),
     .reclost_count  (reclost_count),
     .fifo_full      (fifo_full)
+`ifdef RNG_TIME_TAG
+    ,
+    .time_count     (time_count)
+`endif
   );
 
   rng_results u_results (
@@ -272,6 +279,10 @@ module valbonne_rng
     .rec_drop      (rec_drop[0]),
     .rec_wvalid    (rec_wvalid[0]),
     .rec_word      (rec_word0)
+`ifdef RNG_TIME_TAG
+    ,
+    .time_count    (time_count)
+`endif
   );
 
   rng_channel #(
@@ -313,6 +324,10 @@ module valbonne_rng
     .rec_drop      (rec_drop[1]),
     .rec_wvalid    (rec_wvalid[1]),
     .rec_word      (rec_word1)
+`ifdef RNG_TIME_TAG
+    ,
+    .time_count    (time_count)
+`endif
   );
 
   rng_search #(
