@@ -81,3 +81,6 @@ BENCH_FILE = tb/valbonne_rng_tb.sv
 BENCH_PERIOD_NS = 8.51
 BENCH_SIM = $(SIM) --threads $(THREADS) -DFUNCTIONAL $(if $(BENCH_DEFINES),$(addprefix -D,$(BENCH_DEFINES)) )--timescale 1ns/1ps \
   --top valbonne_rng_tb $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILE) +period_ns=$(BENCH_PERIOD_NS)
+
+# the functional ECO's added logic, synthesized on its own
+PATCH_SYNTH = gatesyn tools/feco_patch.tcl
