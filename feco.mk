@@ -19,3 +19,61 @@ feco-synth: kit-update
 
 feco-equivalence: feco-synth
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FECO_NETLIST) EQ_DIR=build/eq_feco $(FECO_SYNTH_VARS)
+
+# the added logic alone, on the same kit views, and its cells for the ECO stage
+FECO_PATCH = $(FECO)/patch
+FECO_PATCH_RTL = rtl/rng_pkg.sv eco/feco_patch.sv
+FECO_PATCH_SDC = constraints/feco_patch.sdc
+
+$(FECO_PATCH)/patch.key: tools/feco_patch.tcl $(FECO_PATCH_SDC) $(FECO_PATCH_RTL) $(KIT_UPDATE)/changes.txt FORCE
+	@mkdir -p $(FECO_PATCH)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(SYNTH_THREADS) $(METAL_BANNED)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FECO_PATCH)/feco_patch.v: $(FECO_PATCH)/patch.key | kit-update
+	SLOW_LIB=$(KIT_UPDATE)/sg13g2_stdcell_slow_1p08V_125C.lib TECH_LEF=$(KIT_UPDATE)/sg13g2_tech.lef \
+	  SYNTH_EXCLUDED_CELLS="$(METAL_BANNED)" PATCH_SDC=$(FECO_PATCH_SDC) \
+	  $(PATCH_SYNTH) $(FECO_PATCH) $(SYNTH_THREADS) $(FECO_PATCH_RTL) > $(FECO_PATCH)/synth.log 2>&1 || \
+	  { tail -n 30 $(FECO_PATCH)/synth.log; exit 1; }
+	$(call metal_banned,$@)
+
+$(FECO_PATCH)/cells.tsv: $(FECO_PATCH)/feco_patch.v $(FECO_NETLIST) scripts/patch_cells.py
+	python3 scripts/patch_cells.py $< $@ --reference $(FECO_NETLIST)
+
+# The ECO is a script on the routed metal revision. It starts only from the metal DEF that was
+# signed off, adds the patch and its clock, reset, scan and repair cells in free sites, and routes
+# only the new and changed nets.
+FECO_START_SHA ?= runs/metal_def.sha256
+FECO_SCRIPTS = $(COMMON) $(BLOCK)/feco.tcl $(foreach name,floorplan pdn clock route eco spares scan feco,$(BLOCK)/settings/$(name).tcl) \
+  scripts/scale_spef.py
+FECO_ENV = FLOW_BUILD=$(FECO) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(FLOW_HOOKS) \
+  START_DEF=$(METAL)/final.def START_DEF_SHA=$(FECO_START_SHA) KIT_UPDATE=$(KIT_UPDATE) FECO_PATCH=$(FECO_PATCH)/cells.tsv
+
+.PHONY: feco feco-check-gds
+
+feco: $(FECO)/final.gds $(FECO)/reports/shift_summary.rpt
+	cat $(FECO)/reports/feco_summary.rpt $(FECO)/reports/shift_summary.rpt
+
+$(FECO)/feco.key: $(FECO_SCRIPTS) $(METAL)/metal.key $(FECO_START_SHA) $(FECO_PATCH)/cells.tsv $(KIT_UPDATE)/changes.txt FORCE
+	@mkdir -p $(FECO)
+	@{ sha256sum $(filter-out FORCE,$^) $(ECO_KIT_FILES); echo '$(PNR)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FECO)/final.odb: $(FECO)/feco.key | $(METAL)/final.odb
+	$(FECO_ENV) $(PNR) $(BLOCK)/feco.tcl > $(FECO)/feco.log 2>&1 || { tail -n 30 $(FECO)/feco.log; exit 1; }
+
+$(FECO)/gds.key: $(FECO)/feco.key scripts/def_to_gds.py FORCE
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FECO)/final.gds: $(FECO)/gds.key | $(FECO)/final.odb
+	python3 scripts/def_to_gds.py --inputs $(FECO)/gds_inputs.txt --def $(FECO)/final.def --out $@ \
+	  > $(FECO)/gds.log 2>&1 || { tail -n 20 $(FECO)/gds.log; exit 1; }
+	tail -n 1 $(FECO)/gds.log
+
+$(FECO)/reports/shift_summary.rpt: $(FECO)/final.odb $(BLOCK)/timing_shift.tcl $(SHIFT_SDC)
+	$(FECO_ENV) $(PNR) $(BLOCK)/timing_shift.tcl > $(FECO)/timing_shift.log 2>&1 || \
+	  { tail -n 30 $(FECO)/timing_shift.log; exit 1; }
+
+feco-check-gds: $(FECO)/final.gds
+	python3 scripts/check_gds.py --inputs $(FECO)/gds_inputs.txt --def $(FECO)/final.def --gds $(FECO)/final.gds

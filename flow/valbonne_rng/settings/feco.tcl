@@ -1,0 +1,83 @@
+# The metal revision's change is taken back: its two spare gates return to their ties, and the
+# read mux of ID bits 0 and 1 takes its released nets again. The patch then gives ID bits 0 and 1.
+# Each entry: cell, pin, net the metal revision gave it, net it goes back to.
+set ::feco(revert) {
+  _29182_ A1 metal_id_revision_value _06527_
+  _29149_ A spare_34_high _06484_
+}
+set ::feco(freed) {spare_34_inv2 spare_34_nand2}
+set ::feco(freed_tie) spare_34_high
+set ::feco(metal_spares) {spare_34_inv2 spare_34_nand2 spare_34_tie_high}
+
+# patch inputs on register outputs, as patch port and register
+set ::feco(register_ports) {
+  read_request u_axi.read_request
+  write_request u_axi.write_request
+  sending[0] u_ch0.u_tracker.sending
+  sending[1] u_ch1.u_tracker.sending
+}
+foreach {bus register width} {
+  read_address u_axi.read_address 14
+  write_address u_axi.write_address 14
+  write_data u_axi.write_data 32
+  write_strobe u_axi.write_strobe 4
+  word_index0 u_ch0.u_tracker.word_index 3
+  word_index1 u_ch1.u_tracker.word_index 3
+  record_words_due u_results.record_words_due 3
+} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend ::feco(register_ports) "$bus\[$bit\]" "$register\[$bit\]"
+  }
+}
+set ::feco(phase_register) u_clocks.axi_phase
+
+# reset of the new registers, and the register file's reset of its requests
+set ::feco(core_reset_register) {u_regs.read_data[0]}
+set ::feco(axi_reset_register) u_clocks.axi_phase
+
+# where the patch's outputs go in: the read data register's input, and the FIFO store's
+set ::feco(read_register) u_regs.read_data
+set ::feco(store_register) u_results.store
+set ::feco(store_slots) 31
+set ::feco(store_low_bit) 40
+
+# strobe of each channel, at the input of the first stage of its record pipeline
+set ::feco(strobe_register,0) {u_ch0.u_tracker.close[0]}
+set ::feco(strobe_register,1) {u_ch1.u_tracker.close[0]}
+
+# register groups of the patch, each with its clock: the core tree, or a gate with its enable on
+# a unit's tree
+set ::feco(groups) {
+  count u_regs.time_count clk {} clk
+  read u_regs.time_read_high clk_read read_timel clk
+  write u_regs.time_write_high clk_write write_timeh clk
+  tag0 u_ch0.u_tracker.record_time clk_tag0 strobe0 u_clocks.u_gate_ch0.u_cell
+  tag1 u_ch1.u_tracker.record_time clk_tag1 strobe1 u_clocks.u_gate_ch1.u_cell
+}
+
+# clock cells as the tree has them: a buf_4 leaf for at most 8 registers, behind a gate for a
+# gated group
+set ::feco(leaf_master) sg13g2_buf_4
+set ::feco(gate_master) sg13g2_slgcp_1
+set ::feco(leaf_size) 8
+set ::feco(max_fanout) 8
+
+# Tree nets take a new leaf or gate only where their arrival, plus the delay of what hangs below
+# it on the present tree, lands the new registers within this much of the registers' median.
+set ::feco(arrival_tolerance) 0.04
+
+# plain flops of the patch and their scan twins
+set ::feco(scan_swap) {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+}
+
+# names of the cells and nets the ECO adds
+set ::feco(prefix) feco
+set ::feco(hold_margin) $::route(final_hold_margin)
+set ::feco(rounds) 2
+set ::feco(antenna_rounds) 3
+set ::feco(placement_passes) 30
+set ::feco(density) 0.8
+set ::feco(make_room) 30.0
+set ::feco(max_displacement) 40
