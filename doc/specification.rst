@@ -53,8 +53,9 @@ Speed grades
 ~~~~~~~~~~~~
 
 The block comes in two speed grades, built from the same RTL. The base grade runs at 117.5 MHz
-and is hardened three times: the frozen level on the installed kit, the kit-update ECO and the
-metal revision of that ECO. The fast grade, the level ``valbonne_rng_fast``, runs at 130 MHz and
+and is hardened four times: the frozen level on the installed kit, the kit-update ECO, the metal
+revision of that ECO, and the functional ECO ``valbonne_rng_feco``, which adds time tags to the
+metal revision (Time tags). The fast grade, the level ``valbonne_rng_fast``, runs at 130 MHz and
 is a new mask set, built from the RTL on the later kit release, so that no ECO follows it. Every
 target above holds for both grades, except the clocks and the power limit below.
 
@@ -75,7 +76,7 @@ target above holds for both grades, except the clocks and the power limit below.
      - at most 44.0 mW
      - at most 48.5 mW, the base limit scaled by the clock and rounded down
    * - ``ID`` reset value
-     - 0x524E4701 (0x524E4702 after the metal revision)
+     - 0x524E4701, 0x524E4702 in the metal revision, 0x524E4703 in the functional ECO
      - 0x524E4711
 
 The uncertainty, the scan shift clock (40 ns), the clock-tree limits and the port budgets stay
@@ -133,7 +134,7 @@ tracking epoch produces a five-word record on the result stream.
      - quarter-wave twiddle table and its symmetry
    * - ``rng_regs``
      - 1
-     - register file, core domain
+     - register file, core domain, and the time count on the level that has it
    * - ``rng_axi``
      - 1
      - AXI4-Lite slave, ``axi_clk`` domain
@@ -861,7 +862,8 @@ Records
 ~~~~~~~
 
 Each tracking epoch forms one record of five words with E, P, L, the counters and the fraction
-at the epoch sample (the phase before its step), D, a sequence number and flags. The flags
+at the epoch sample (the phase before its step), D, a sequence number and flags, and on the
+level with time tags the time of its strobe. The flags
 carry the low-prompt result of this epoch and the channel's own clamp and overrun sticky bits,
 which an accepted ARM clears and which hold every event before the strobe. The sequence number
 counts the records formed since tracking started, modulo 256, from 0, dropped records
@@ -876,6 +878,45 @@ the FIFO only whole. When it is offered and fewer than five words are free, beyo
 for a record already granted, it is dropped, ``RECLOST`` counts it and the sticky flag
 ``RECLOST`` is set. When both channels offer a record in the same cycle, channel 0's is taken
 first.
+
+Time tags
+---------
+
+The level ``valbonne_rng_feco`` marks every epoch record with the time of its strobe, counted in
+core clock edges, so that a range measurement can be referred to station time. Software reads and
+loads the count through ``TIMEL`` and ``TIMEH`` (:doc:`interface`, Time registers).
+
+Time count
+~~~~~~~~~~
+
+T is a 48-bit count of the rising edges of ``clk``. The core reset clears it and holds it at 0.
+In functional mode the core reset ends six edges after ``rst_n`` rises. With e1 the first rising
+edge of ``clk`` at which ``rst_n`` is high, T is 0 in the cycle begun by edge e6 and k - 6 in the
+cycle begun by edge ek. T wraps from 2^48 - 1 to 0, once in 27.7 days at 117.5 MHz. No mode of
+operation, channel state or clock gate stops the count.
+
+The count's flops are scan flops like every other register, so T is undefined after a scan shift
+until the next core reset.
+
+Tags
+~~~~
+
+Every epoch record carries T of its strobe's cycle, which is the cycle begun by the edge that
+captures ``dm_epoch`` high. The counters and the fraction of the record are latched in the same
+cycle, and the tag is the same whether or not a valid sample comes with the strobe. Each channel
+latches its own tag at each of its strobes. A record that is dropped whole therefore drops its
+tag with it, and a record that is sent carries the T of its own strobe, not that of a later one.
+The tag fills bits [55:40] of record words 0 to 2 (:doc:`interface`, Epoch record).
+
+Levels
+~~~~~~
+
+In this release only ``valbonne_rng_feco`` has time tags. It is the base grade at 117.5 MHz on
+the later kit release, made by a functional ECO on the metal revision's routed database. Its new
+cells change the base layers, so it is mask revision 3 of the grade. The frozen level, the
+kit-update ECO, the metal revision and the 130 MHz grade have no count. On them ``TIMEL`` and
+``TIMEH`` are unmapped addresses and the tag bits read 0. The RTL keeps the tags behind the define
+``RNG_TIME_TAG``, which only this level sets, so the RTL of every other level is unchanged.
 
 Clocks, resets and modes
 ------------------------
@@ -1300,8 +1341,8 @@ Spare cells and metal revisions
 
 Both databases carry spare cells in their base layers, so that a logic fix after tape-out costs
 only metal masks. Every standard cell lies within 200 um (Manhattan) of a spare of each kind,
-which keeps a rewired net short enough to need no repeater. Every metal revision raises the
-mask revision in ``ID[3:0]``. The third level, the metal revision ``valbonne_rng_metal``, is
+which keeps a rewired net short enough to need no repeater. Every metal revision, like every
+other later mask set of a grade, raises the mask revision in ``ID[3:0]``. The third level, the metal revision ``valbonne_rng_metal``, is
 built from the ECO database, which a new tape-out would use, and changes only that field, to 2,
 by rewiring spares, ties and existing cells. It adds, removes, moves or resizes no cell and
 leaves the clock tree, pins, outline and TopMetal1 as they are.
@@ -1310,7 +1351,8 @@ leaves the clock tree, pins, outline and TopMetal1 as they are.
 of that grade in [3:0]. The two fields are set by the defines ``RNG_GRADE`` and
 ``RNG_MASK_REVISION``, given as plain decimal numbers. Their defaults, 0 and 1, give 0x524E4701
 for the base layers of the 117.5 MHz grade, so the base levels are built without them. The
-130 MHz grade ``valbonne_rng_fast`` sets ``RNG_GRADE`` to 1 and reads 0x524E4711.
+130 MHz grade ``valbonne_rng_fast`` sets ``RNG_GRADE`` to 1 and reads 0x524E4711. The functional
+ECO ``valbonne_rng_feco`` sets ``RNG_MASK_REVISION`` to 3.
 
 Reference model
 ---------------
