@@ -195,10 +195,11 @@ OKAY and ignore writes with OKAY. Write-only registers read 0.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x524E4701
+     - by level
      - [31:8] block code 0x524E47, [7:4] speed grade (0 for 117.5 MHz, 1 for 130 MHz), [3:0] mask
-       revision of the grade. The base layers of the 117.5 MHz grade read 0x524E4701 and those of
-       the 130 MHz grade 0x524E4711.
+       revision of the grade. The 117.5 MHz grade reads 0x524E4701 in its base layers, 0x524E4702
+       in the metal revision and 0x524E4703 in ``valbonne_rng_feco``. The 130 MHz grade reads
+       0x524E4711.
    * - 0x0004
      - ``CTRL``
      - RW
@@ -260,6 +261,16 @@ OKAY and ignore writes with OKAY. Write-only registers read 0.
      - RO
      - 0
      - epoch records dropped whole, saturating
+   * - 0x0044
+     - ``TIMEL``
+     - RW
+     - 0
+     - [31:0] T[31:0] on read, the low half of a load on write (``valbonne_rng_feco`` only)
+   * - 0x0048
+     - ``TIMEH``
+     - RW
+     - 0
+     - [15:0] the read latch on read, the write register on write (``valbonne_rng_feco`` only)
    * - 0x0400 to 0x07FC
      - ``TWIDDLE[0..255]``
      - WO
@@ -304,8 +315,8 @@ A tracking channel stays in state 6 until it is armed again or reset.
 Register rules
 ~~~~~~~~~~~~~~
 
-* ``ID[7:0]`` is raised by one in every metal revision of the base layers. The block code in
-  ``ID[31:8]`` stays the same.
+* ``ID[3:0]`` is raised by one in every later mask set of a grade, whether a metal revision or a
+  functional ECO that changes the base layers. The block code in ``ID[31:8]`` stays the same.
 * ``ARM`` arms every channel whose bit is set. If a named channel is busy or disabled, the write
   gets SLVERR and neither channel is armed. A write with both bits clear does nothing and gets
   OKAY. An accepted ARM latches ``WINDOW``, clears the channel's record flags and loop state and
@@ -328,6 +339,46 @@ both. It keeps one write and one read outstanding, so AWREADY and WREADY stay lo
 acceptance of a write until its B handshake completes, and ARREADY stays low from the
 acceptance of a read until its R handshake completes. BVALID with BRESP, and RVALID with RDATA
 and RRESP, hold until the master takes them. Responses are OKAY (2'b00) or SLVERR (2'b10).
+
+The register file takes every access at one rising edge of ``clk``, the taking edge. It is the
+third core edge after the ``axi_clk`` edge of the AR handshake, or of the later of the AW and W
+handshakes, and one core cycle before the ``axi_clk`` edge at which RVALID or BVALID rises. A
+read and a write can be taken at the same edge, because the slave keeps one of each outstanding.
+
+Time registers
+~~~~~~~~~~~~~~
+
+On ``valbonne_rng_feco`` software reads and loads the time count T of the specification (Time
+tags) through ``TIMEL`` and ``TIMEH``. Reads and writes use separate registers: a 16-bit read
+latch holds the high half of T for ``TIMEH`` reads, and a 16-bit write register holds the high
+half of a load for ``TIMEL`` writes. A read therefore cannot disturb a load in progress. Both are
+0 after a core reset, and the write register keeps its value after a load. On every other level
+0x0044 and 0x0048 are unmapped, and the addresses 0x0034, 0x0038 and 0x0040 stay unmapped on every
+level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Access
+     - Effect at the taking edge
+   * - ``TIMEL`` read
+     - Returns T[31:0] of the cycle that ends at the taking edge, and loads T[47:32] of that cycle
+       into the read latch.
+   * - ``TIMEH`` read
+     - Returns {16'h0000, read latch}, with the latch as it stands before the taking edge.
+   * - ``TIMEH`` write
+     - Sets the write register to WDATA[15:0]. WDATA[31:16] are ignored.
+   * - ``TIMEL`` write
+     - Loads T with V = {write register, WDATA[31:0]}. T is V in the cycle begun by the taking
+       edge, the loading cycle, and V + 1 in the next.
+
+To set the count, software writes ``TIMEH`` with the high half and then ``TIMEL`` with the low
+half, and T takes the value in the loading cycle of the ``TIMEL`` write. A ``TIMEL`` read between
+the two writes does not change the loaded value. To read the count, software reads ``TIMEL`` and
+then ``TIMEH``. Both halves then come from the same cycle, so the value cannot tear at a carry
+into T[32]. Two readers must not interleave their pairs of reads, because every ``TIMEL`` read
+replaces the read latch.
 
 Result stream
 -------------
@@ -378,11 +429,20 @@ Epoch record
      - Bits
      - Field
    * - 0
+     - [55:40]
+     - time tag T[15:0] of the strobe's cycle
+   * - 0
      - [39:0]
      - E, early correlation of the epoch
    * - 1
+     - [55:40]
+     - time tag T[31:16]
+   * - 1
      - [39:0]
      - P, prompt correlation
+   * - 2
+     - [55:40]
+     - time tag T[47:32]
    * - 2
      - [39:0]
      - L, late correlation
@@ -404,7 +464,8 @@ Epoch record
 
 The counters and the fraction are those at the epoch sample before its step, which is also the
 NCO state in the strobe's cycle. The clamp and overrun bits cover every event of the channel
-from its last accepted ARM to the strobe.
+from its last accepted ARM to the strobe. The time tag is present on ``valbonne_rng_feco`` alone,
+and its bits read 0 on every other level.
 
 Requests on one resource
 ------------------------
@@ -430,9 +491,20 @@ Requests on one resource
    * - AW before W, W before AW, or both together
      - The write is performed when both have arrived, and B follows. The outcome is the same in
        all three orders.
-   * - Read and write of one register in the same cycle of ``rng_regs``
+   * - Read and write of one register other than ``TIMEL`` in the same cycle of ``rng_regs``
      - The order is free. The read returns the old or the new value, and the write takes
        effect.
+   * - ``TIMEL`` read and ``TIMEL`` write taken at the same edge
+     - The read returns T[31:0] before the load, and the read latch takes T[47:32] before the
+       load. T is loaded.
+   * - ``TIMEL`` read and ``TIMEH`` write taken at the same edge
+     - Both take effect. The read latch takes T[47:32] of the cycle before the edge, and the write
+       register takes the written value.
+   * - ``TIMEH`` read and a ``TIMEL`` or ``TIMEH`` write taken at the same edge
+     - The read returns the read latch as it stood before the edge, and the write takes effect.
+   * - Epoch strobe captured at the taking edge of a ``TIMEL`` write
+     - The strobe's cycle is the loading cycle, and the record carries the loaded value V. A
+       strobe captured one edge earlier carries the count before the load.
    * - Flag event and a write of 1 to the same ``FLAGS`` bit in the same cycle
      - The flag stays set.
    * - Counter event and a read of the counter in the same cycle
