@@ -348,7 +348,7 @@ read and a write can be taken at the same edge, because the slave keeps one of e
 Time registers
 ~~~~~~~~~~~~~~
 
-On ``valbonne_rng_feco`` software reads and loads the time count T of the specification (Time
+On ``valbonne_rng_feco`` software reads and loads the time count T (:doc:`specification`, Time
 tags) through ``TIMEL`` and ``TIMEH``. Reads and writes use separate registers: a 16-bit read
 latch holds the high half of T for ``TIMEH`` reads, and a 16-bit write register holds the high
 half of a load for ``TIMEL`` writes. A read therefore cannot disturb a load in progress. Both are
