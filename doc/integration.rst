@@ -8,7 +8,8 @@ installed, and the ECO database, which takes the later kit release (no delay gat
 buffers or drive-1 inverters, and 10% more capacitance on Metal2 to Metal5). The chip takes the
 ECO database. A third level, the metal revision ``valbonne_rng_metal``, is the ECO database with
 its revision field raised by rewiring spare cells in the metal layers only, and shows that a fix
-after tape-out needs no new base layers.
+after tape-out needs no new base layers. A fourth level, ``valbonne_rng_feco``, is a functional ECO
+of the metal revision that adds time tags to the epoch records (Time tags).
 
 A faster speed grade, the level ``valbonne_rng_fast``, runs the same RTL at 130 MHz. It is a new
 mask set, built from the RTL on the later kit release, and it keeps the base grade's outline,
@@ -37,6 +38,10 @@ Databases
      - the later release, as for the ECO
      - ``make metal``, into ``build/metal``, from the signed-off ECO database, with the RTL,
        bench and interface changes of ``eco/metal_revision.patch`` applied to a copy
+   * - functional ECO
+     - the later release, as for the ECO
+     - into ``build/feco``, from the metal revision's routed database, with the RTL defines
+       ``RNG_TIME_TAG`` and ``RNG_MASK_REVISION=3``
    * - fast grade
      - the later release, as for the ECO
      - ``make fast-final``, into ``build/fast``, from the RTL with ``RNG_GRADE=1`` at 7.69 ns
@@ -224,7 +229,8 @@ inactive, so a fix that uses one keeps full scan and the clock tree. :doc:`imple
 gives the grid and ``build/flow/reports/spares.rpt`` every group's place.
 
 ``ID[31:8]`` is the block code 0x524E47, ``ID[7:4]`` the speed grade (0 for 117.5 MHz, 1 for 130
-MHz) and ``ID[3:0]`` the mask revision of the grade, 1 in both databases of the 117.5 MHz grade.
+MHz) and ``ID[3:0]`` the mask revision of the grade, 1 in both databases of the 117.5 MHz grade
+and 3 in its functional ECO.
 Every metal revision raises the mask revision, so software can tell the layers apart. The field
 names a mask set, not a release: no release of the block has been taped out, so releases 1.2 and 1.3
 both read 0x01 in their base layers and 0x02 in their metal revision, and a chip that tapes out a
@@ -242,6 +248,26 @@ outline and TopMetal1 with its vias, which its sign-off configuration holds in a
 table, raises the revision field, and comes with its own views, sign-off run and record of the
 spares used and the nets rewired. A change that needs more spares than the groups near its logic
 hold, or a new cell, is not metal-only and needs new base layers.
+
+Time tags
+---------
+
+In release 1.5 only ``valbonne_rng_feco`` has time tags. Its epoch records carry the 48-bit count
+of core clock edges at their strobe, which software can relate to station time. The frozen and
+ECO databases, the metal revision and the fast grade have no count, and their records read 0 in
+the tag bits, so software that ignores those bits runs unchanged on every level. Software sets
+the count by writing ``TIMEH`` and then ``TIMEL``, and reads it by reading ``TIMEL`` and then
+``TIMEH``, as :doc:`interface` describes under Time registers.
+
+The chip takes the level's views, DEF and GDS as it takes the metal revision's. The outline, the
+signal pins with their places, layers and order, the macros and the power grid with its TopMetal1
+straps are those of the metal revision, so the chip's floorplan and supply connections stay as
+they are. Unlike a metal revision, the functional ECO places new cells in the base layers (the
+count, the two time registers, each channel's tag latch and their clock-tree leaves), so a chip that
+takes it changes its base masks as well as its metal masks. The chip's timing is run again with
+the level's timing models, or with its netlist and SPEF, and its SDCs, because the logic and
+clock tree inside the block have changed although the port budgets have not. The ECO record,
+``runs/feco.rst``, gives the cells added and moved and the level's timing and power figures.
 
 Power
 -----
