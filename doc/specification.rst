@@ -890,10 +890,10 @@ Time count
 ~~~~~~~~~~
 
 T is a 48-bit count of the rising edges of ``clk``. The core reset clears it and holds it at 0.
-In functional mode the core reset ends six edges after ``rst_n`` rises. With e1 the first rising
-edge of ``clk`` at which ``rst_n`` is high, T is 0 in the cycle begun by edge e6 and k - 6 in the
-cycle begun by edge ek. T wraps from 2^48 - 1 to 0, once in 27.7 days at 117.5 MHz. No mode of
-operation, channel state or clock gate stops the count.
+In functional mode the core reset ends six edges after ``rst_n`` rises. Counting the rising edges
+of ``clk`` from e1, the first at which ``rst_n`` is high, T is 0 in the cycle begun by e6 and
+k - 6 in the cycle begun by ek, for every k of 6 or more. T wraps from 2^48 - 1 to 0 every 27.7
+days at 117.5 MHz. No mode of operation, channel state or clock gate stops the count.
 
 The count's flops are scan flops like every other register, so T is undefined after a scan shift
 until the next core reset.
@@ -1342,7 +1342,8 @@ Spare cells and metal revisions
 Both databases carry spare cells in their base layers, so that a logic fix after tape-out costs
 only metal masks. Every standard cell lies within 200 um (Manhattan) of a spare of each kind,
 which keeps a rewired net short enough to need no repeater. Every metal revision, like every
-other later mask set of a grade, raises the mask revision in ``ID[3:0]``. The third level, the metal revision ``valbonne_rng_metal``, is
+other later mask set of a grade, raises the mask revision in ``ID[3:0]``. The third level, the
+metal revision ``valbonne_rng_metal``, is
 built from the ECO database, which a new tape-out would use, and changes only that field, to 2,
 by rewiring spares, ties and existing cells. It adds, removes, moves or resizes no cell and
 leaves the clock tree, pins, outline and TopMetal1 as they are.
