@@ -1343,9 +1343,8 @@ Both databases carry spare cells in their base layers, so that a logic fix after
 only metal masks. Every standard cell lies within 200 um (Manhattan) of a spare of each kind,
 which keeps a rewired net short enough to need no repeater. Every metal revision, like every
 other later mask set of a grade, raises the mask revision in ``ID[3:0]``. The third level, the
-metal revision ``valbonne_rng_metal``, is
-built from the ECO database, which a new tape-out would use, and changes only that field, to 2,
-by rewiring spares, ties and existing cells. It adds, removes, moves or resizes no cell and
+metal revision ``valbonne_rng_metal``, is built from the ECO database, which a new tape-out would
+use, and changes only that field, to 2, by rewiring spares, ties and existing cells. It adds, removes, moves or resizes no cell and
 leaves the clock tree, pins, outline and TopMetal1 as they are.
 
 ``ID`` holds the block code 0x524E47 in [31:8], the speed grade in [7:4] and the mask revision
