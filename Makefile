@@ -236,6 +236,7 @@ include metal.mk
 include grade.mk
 include fast.mk
 include feco.mk
+include feco_bench.mk
 include handoff.mk
 include checks.mk
 include power.mk
