@@ -1,8 +1,16 @@
 # bench of the level valbonne_rng_feco: the locked bench and vectors with the level's ID, the tag
 # bits and the time checks
 
+FECO_BENCH = $(FECO)/bench
 FECO_MAKER = tb/feco/make_bench.py tb/feco/time_checks.sv tb/feco/time_cases.py
 FECO_COPIED = tb/valbonne_rng_tb.sv tb/gen_vectors.py $(wildcard model/valbonne_model/*.py) $(wildcard tests/cases/bench/*)
+FECO_BENCH_FILE = $(FECO_SRC)/tb/valbonne_rng_tb.sv
+
+# the runs that the level's design file lists
+feco_runs = $$(python3 -c 'import json, sys; print(" ".join(entry.removeprefix("+test=") for entry in \
+  json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(FECO_SRC)/design.json)
+
+.PHONY: feco-bench feco-bench-copy feco-bench-locked feco-bench-locked-bad
 
 feco-source: $(FECO_SRC)/design.json
 
@@ -16,3 +24,42 @@ $(FECO_SRC)/design.json: $(FECO_SRC)/source.key
 	rm -rf $(filter-out $(FECO_SRC)/source.key,$(wildcard $(FECO_SRC)/*))
 	python3 tb/feco/make_bench.py $(FECO_SRC)
 	python3 eco/design_copy.py design.json $(FECO_SRC) --keep-rtl $(addprefix --define ,$(FECO_DEFINES))
+
+feco-bench: feco-bench-copy feco-bench-locked feco-bench-locked-bad
+
+# every run of the level's design file passes on the level's RTL
+feco-bench-copy: BENCH_DEFINES = $(FECO_DEFINES)
+feco-bench-copy: BENCH_FILE = $(FECO_BENCH_FILE)
+feco-bench-copy: $(FECO_SRC)/design.json
+	@mkdir -p $(FECO_BENCH)/copy
+	@runs=$(feco_runs); test -n "$$runs" || { echo "no runs in $(FECO_SRC)/design.json"; exit 1; }; \
+	for run in $$runs; do \
+	  log=$(FECO_BENCH)/copy/$$run.log; \
+	  $(BENCH_SIM) +test=$$run > $$log 2>&1; \
+	  if test "$$(tail -n 1 $$log)" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $$log; then echo "$$run passes"; \
+	  else tail -n 20 $$log; exit 1; fi; \
+	done
+	@echo "every run passes on the level's RTL with the level's bench"
+
+# the locked bench on the level's RTL fails at the ID reads and the tag bits of record words 0 to 2
+feco-bench-locked: BENCH_DEFINES = $(FECO_DEFINES)
+feco-bench-locked: $(FECO_SRC)/design.json
+	@mkdir -p $(FECO_BENCH)/locked
+	@runs=$(feco_runs); test -n "$$runs" || { echo "no runs in $(FECO_SRC)/design.json"; exit 1; }; \
+	for run in $$runs; do $(BENCH_SIM) +test=$$run > $(FECO_BENCH)/locked/$$run.log 2>&1 || true; done; \
+	python3 tb/feco/locked_failures.py --scripts tests/cases/bench $$(for run in $$runs; do echo $(FECO_BENCH)/locked/$$run.log; done)
+	@echo "locked bench refused the level's RTL at the ID reads and the tag bits alone, as expected"
+
+# The check above must refuse the locked bench's passing run on the base RTL, and a log whose one
+# record failure lies outside the tag bits.
+feco-bench-locked-bad: feco-bench-locked
+	@mkdir -p $(FECO_BENCH)/locked_bad
+	$(BENCH_SIM) +test=axi > $(FECO_BENCH)/locked_bad/axi.log 2>&1 || true
+	@test "$$(tail -n 1 $(FECO_BENCH)/locked_bad/axi.log)" = "BENCH PASS" || { tail -n 20 $(FECO_BENCH)/locked_bad/axi.log; exit 1; }
+	@if python3 tb/feco/locked_failures.py --scripts tests/cases/bench $(FECO_BENCH)/locked_bad/axi.log; then \
+	  echo "the check took a run that passes"; exit 1; fi
+	@sed '0,/record ch0 word 1 /s//record ch0 word 3 /' $(FECO_BENCH)/locked/tracking.log > $(FECO_BENCH)/locked_bad/tracking.log
+	@if python3 tb/feco/locked_failures.py --scripts tests/cases/bench $(FECO_BENCH)/locked_bad/tracking.log \
+	  > $(FECO_BENCH)/locked_bad/tracking.check; then echo "the check took a failure at record word 3"; exit 1; fi
+	@grep 'record word outside the tag bits' $(FECO_BENCH)/locked_bad/tracking.check
+	@echo "passing run and foreign failure refused by the check, as expected"
