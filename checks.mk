@@ -6,7 +6,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci model-tests unit-tests vectors-check bench-bad function-checks equivalence-placed early fast-ci-place fast-check-floorplan fast-equivalence-placed fast-early
 
 # the landing checks, in the order of their cost
-ci: model-tests unit-tests search-idle-bad channel-reset-bad vectors-check bench-bad fast-bench kit-update-bad check-views-bad \
+ci: model-tests unit-tests search-idle-bad channel-reset-bad vectors-check bench-bad fast-bench feco-bench kit-update-bad check-views-bad \
   function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad \
   drc-extra-bad power-breakdown-bad macro-energy-bad outline-compare-bad abstract-compare-bad router-report-bad equivalence-placed early \
   fast-ci-place fast-check-floorplan fast-equivalence-placed fast-early
