@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 ci: model-tests unit-tests search-idle-bad channel-reset-bad vectors-check bench-bad fast-bench feco-bench kit-update-bad check-views-bad \
   function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad \
   drc-extra-bad power-breakdown-bad macro-energy-bad outline-compare-bad abstract-compare-bad router-report-bad equivalence-placed early \
-  fast-ci-place fast-check-floorplan fast-equivalence-placed fast-early
+  fast-ci-place fast-check-floorplan fast-equivalence-placed fast-early feco-released
 
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -126,7 +126,7 @@ SIGNOFF_ECO_CONFIG = signoff/valbonne_rng_eco.toml
 # is taken before and compared after.
 CHECKOUT_STATE = { git status --porcelain; git diff; } | sha256sum
 
-signoff: signoff-start signoff-frozen signoff-eco signoff-metal signoff-fast signoff-checkout
+signoff: signoff-start signoff-frozen signoff-eco signoff-metal signoff-fast signoff-feco signoff-checkout
 
 signoff-start:
 	mkdir -p build/signoff

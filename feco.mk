@@ -77,3 +77,52 @@ $(FECO)/reports/shift_summary.rpt: $(FECO)/final.odb $(BLOCK)/timing_shift.tcl $
 
 feco-check-gds: $(FECO)/final.gds
 	python3 scripts/check_gds.py --inputs $(FECO)/gds_inputs.txt --def $(FECO)/final.def --gds $(FECO)/final.gds
+
+# The released levels' netlists stay those of release 1.4, since the time tag is left out of their
+# RTL by default. The hashes in runs/netlists_1.4.sha256 were taken from a build of release 1.4.
+.PHONY: feco-released
+feco-released: synth metal-synth fast-synth
+	sha256sum --check runs/netlists_1.4.sha256
+
+# own checks of the level, against the metal revision's database and the base grade's outline
+OWN_FECO = --layout $(FECO) --name valbonne_rng_feco --frozen $(METAL) --floorplan $(FLOW)/floorplan.def \
+  --chains $(FECO)/scan_chains.txt --base $(FLOW)/final.def
+
+.PHONY: own-checks-feco own-checks-feco-bad feco-abstract-compare
+
+own-checks-feco: $(FECO)/final.odb $(FLOW)/final.odb
+	$(OWN_CHECKS) $(OWN_FECO)
+
+own-checks-feco-bad: $(FECO)/final.odb
+	$(OWN_CHECKS) --bad $(OWN_FECO)
+
+feco-abstract-compare:
+	python3 scripts/compare_abstract.py --base views/frozen/valbonne_rng.lef --lef build/handoff/feco/valbonne_rng.lef
+
+# the ECO record, written into the build and compared with the committed one
+FECO_RECORD = $(FECO)/record
+FECO_RECORD_FILES = --changes-built $(FECO_RECORD)/feco_changes.txt --changes-kept runs/feco_changes.txt
+
+.PHONY: feco-record feco-record-compare feco-record-update
+
+feco-record: $(FECO)/final.odb
+	mkdir -p $(FECO_RECORD)
+	python3 scripts/feco_record.py --start $(METAL)/final.def --final $(FECO)/final.def --changes $(FECO)/feco_changes.tsv \
+	  --summary $(FECO)/reports/feco_summary.rpt --out $(FECO_RECORD)/feco_changes.txt
+
+feco-record-compare: feco-record
+	cmp $(FECO_RECORD)/feco_changes.txt runs/feco_changes.txt || \
+	  { diff $(FECO_RECORD)/feco_changes.txt runs/feco_changes.txt | head -20; echo "the ECO record changed"; exit 1; }
+
+feco-record-update: feco-record
+	cp $(FECO_RECORD)/feco_changes.txt runs/feco_changes.txt
+
+# the level from the metal revision, its views, the sign-off command and the own checks
+.PHONY: signoff-feco
+signoff-feco: signoff-metal
+	$(MAKE) feco feco-synth feco-source feco-bench feco-check-gds feco-released
+	$(MAKE) handoff check-views HANDOFF_NAME=feco
+	$(MAKE) feco-abstract-compare
+	signoff run $(SIGNOFF_FECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(MAKE) feco-record-compare own-checks-feco own-checks-feco-bad
+	$(MAKE) macro-energy LEVEL=feco

@@ -1,9 +1,10 @@
 # Hand-off views of one database, in build/handoff/NAME. NAME is frozen (the layout flow's
 # database and the installed kit), eco (the ECO database and the updated kit) or metal (the metal
-# revision and the updated kit) or fast (the 130 MHz grade and the updated kit).
+# revision and the updated kit), fast (the 130 MHz grade and the updated kit) or feco (the time-tag
+# level and the updated kit).
 HANDOFF_NAME ?= frozen
-HANDOFF_DB ?= $(if $(filter eco metal fast,$(HANDOFF_NAME)),build/$(HANDOFF_NAME),build/flow)
-HANDOFF_KIT ?= $(if $(filter eco metal fast,$(HANDOFF_NAME)),build/kit_update)
+HANDOFF_DB ?= $(if $(filter eco metal fast feco,$(HANDOFF_NAME)),build/$(HANDOFF_NAME),build/flow)
+HANDOFF_KIT ?= $(if $(filter eco metal fast feco,$(HANDOFF_NAME)),build/kit_update)
 HANDOFF_SDC_func = $(if $(filter fast,$(HANDOFF_NAME)),constraints/fast/func.sdc,constraints/func.sdc)
 HANDOFF_SDC_shift = constraints/shift.sdc
 HANDOFF = build/handoff/$(HANDOFF_NAME)

@@ -14,10 +14,12 @@ MACRO_RUN_frozen = build/signoff/valbonne_rng
 MACRO_RUN_eco = build/signoff/valbonne_rng_eco
 MACRO_RUN_metal = build/signoff/valbonne_rng_metal
 MACRO_RUN_fast = build/signoff/valbonne_rng_fast
+MACRO_RUN_feco = build/signoff/valbonne_rng_feco
 MACRO_LIMITS_frozen = signoff/valbonne_rng.limits.toml
 MACRO_LIMITS_eco = signoff/valbonne_rng.limits.toml
 MACRO_LIMITS_metal = signoff/valbonne_rng.limits.toml
 MACRO_LIMITS_fast = signoff/valbonne_rng_fast.limits.toml
+MACRO_LIMITS_feco = signoff/valbonne_rng.limits.toml
 
 # POWER_RUN on the command line points the count at another run of the level
 MACRO_RUN = $(if $(filter command line environment,$(origin POWER_RUN)),$(POWER_RUN),$(MACRO_RUN_$(LEVEL)))
@@ -31,6 +33,7 @@ MACRO_COUNTS_frozen = $(MACRO_ENERGY_DIR)/base/counts.txt
 MACRO_COUNTS_eco = $(MACRO_COUNTS_frozen)
 MACRO_COUNTS_metal = $(MACRO_COUNTS_frozen)
 MACRO_COUNTS_fast = $(MACRO_ENERGY_DIR)/fast/counts.txt
+MACRO_COUNTS_feco = $(MACRO_ENERGY_DIR)/feco/counts.txt
 MACRO_COUNTS = $(MACRO_COUNTS_$(LEVEL))
 
 # macro accesses of the workload, counted on the RTL by a monitor bound into the SRAM wrappers
@@ -57,8 +60,20 @@ $(MACRO_COUNTS_fast): $(FAST_SRC)/design.json $(RTL_FILES) tests/power/macro_mon
 	grep '^MACRO ' $(dir $@)workload.log > $@.new || { echo "the monitor printed no macro state"; exit 1; }
 	mv $@.new $@
 
+# The time-tag level runs its own bench copy on the RTL with the level's defines.
+$(MACRO_COUNTS_feco): BENCH_DEFINES = $(FECO_DEFINES)
+$(MACRO_COUNTS_feco): BENCH_FILE = $(FECO_SRC)/tb/valbonne_rng_tb.sv
+$(MACRO_COUNTS_feco): $(FECO_SRC)/design.json $(RTL_FILES) tests/power/macro_monitor.sv
+	mkdir -p $(dir $@)
+	$(BENCH_SIM) +test=workload tests/power/macro_monitor.sv > $(dir $@)workload.log 2>&1 || \
+	  { tail -n 20 $(dir $@)workload.log; exit 1; }
+	@grep -q '^BENCH PASS' $(dir $@)workload.log || \
+	  { tail -n 20 $(dir $@)workload.log; echo "the workload run did not pass"; exit 1; }
+	grep '^MACRO ' $(dir $@)workload.log > $@.new || { echo "the monitor printed no macro state"; exit 1; }
+	mv $@.new $@
+
 macro-energy: $(MACRO_COUNTS)
-	@test -n "$(MACRO_RUN_$(LEVEL))" || { echo "LEVEL is frozen, eco, metal or fast, not '$(LEVEL)'"; exit 1; }
+	@test -n "$(MACRO_RUN_$(LEVEL))" || { echo "LEVEL is frozen, eco, metal, fast or feco, not '$(LEVEL)'"; exit 1; }
 	@test -n "$(MACRO_LIMIT_MW)" || { echo "$(MACRO_LIMITS_$(LEVEL)) gives no power_mw goal"; exit 1; }
 	mkdir -p $(MACRO_ENERGY_DIR)/$(LEVEL)
 	$(MACRO_ENERGY) --counts $(MACRO_COUNTS) --liberty $(MACRO_TYPICAL_LIBS) --run $(MACRO_RUN) \

@@ -325,10 +325,56 @@ them. Tests named ``test_*`` are the reference model's tests in ``model/tests``,
      - the fast level's sign-off ``macros``, ``grid`` and ``ir`` checks, and
        ``scripts/compare_outline.py`` (own check ``outline``), which holds the outline, pins and
        TopMetal1 straps to the base frozen DEF and refuses ``tests/cases/outline_bad.def``
+   * - DR-28
+     - New flops on the kept leaves. Every leaf already drives the Liberty's fanout limit of 8, and
+       a latch bank behind a new gate on a leaf would arrive about 0.26 to 0.33 ns later than its
+       leaf, beyond the 0.6 ns skew to the SRAM clock pins.
+     - high
+     - The ECO adds its own buf_4 leaves, and slgcp gates for the gated groups, on tree nets above
+       the leaves, each net chosen by its arrival so that the branch's registers land at the
+       present registers' median. The choice is corrected on placed and then on extracted wires.
+       No present leaf takes a load.
+     - own check ``clock`` (insertion and skew over every sink) on the level, sign-off's fanout,
+       slew and ``frozen`` (``clock_tree``) checks, and the clock lines of
+       ``runs/feco_changes.txt``
+   * - DR-29
+     - One ``TIMEH`` latch for the read snapshot and the write staging. A ``TIMEL`` read between
+       the ``TIMEH`` and ``TIMEL`` writes of a load would reload it, and T would be loaded wrong
+       with every response OKAY.
+     - high
+     - A read latch loaded by ``TIMEL`` reads and returned by ``TIMEH`` reads, and a separate write
+       register set by ``TIMEH`` writes and used by ``TIMEL`` writes. Requests on one resource
+       states the outcome of a read and a write taken together.
+     - the level's tracking run (a ``TIMEL`` read between the two writes of a load, and each read
+       and write pair taken at one edge), and its bad case with the read latch loaded a cycle late
+   * - DR-30
+     - The vector script cannot know the cycle of a strobe, which the search time, polls and AXI
+       back-pressure decide, and no command placed a transfer at a given cycle.
+     - high
+     - The level's bench counts core edges from the reset release itself, moves the count at each
+       load's taking edge, and checks each record's tag against it. A bench command starts a
+       transfer at a given cycle of a played block.
+     - the level's tracking run, with loads below the carries into T[16], T[32] and T[48], a
+       ``TIMEL`` read at T[31:0] = 0xFFFFFFFF and strobes at and before a loading edge
+   * - DR-31
+     - "The strobe's cycle" and "the epoch sample" named two cycles, since most tracking strobes
+       come without a sample on some channel.
+     - medium
+     - The tag is T of the strobe's cycle, when words 3 and 4 are latched. Each channel has its
+       own tag latch, so no assertion on the spacing of the two channels' records is needed.
+     - the level's bench, which checks every record's tag, on strobes with and without samples
+   * - DR-32
+     - The locked bench probes 0x0034, 0x0038 and 0x0040 as unmapped. Registers there would make
+       the locked bench fail at more than the ``ID`` reads and the tag bits.
+     - medium
+     - ``TIMEL`` at 0x0044 and ``TIMEH`` at 0x0048. The three probed addresses stay unmapped.
+     - ``make feco-bench``: the locked bench on the level's RTL fails at the ``ID`` reads and the
+       tag bits of record words 0 to 2 and nowhere else, within its first 20 failures
 
 The plan's power recovery of release 1.3 was reviewed the same way before any change, with the
 landed design to read as well. DR-19 to DR-22 are its findings. The faster speed grade of
-release 1.4 was reviewed in the same way, and DR-23 to DR-27 are its findings. That review also
+release 1.4 was reviewed in the same way, and DR-23 to DR-27 are its findings. DR-28 to DR-32
+are the findings on the time tags of release 1.5. That review also
 corrected the SRAMs' address and data setup, which is negative at the slow corner, so that hold
 governs those pins and only MEN, WEN and REN have positive setup.
 

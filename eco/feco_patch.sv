@@ -59,8 +59,9 @@ module feco_time (
     end
   end
 
-  // ORed into the read value at the read data register's input, where the metal revision's value
-  // is 0 for these addresses; bit 1 of the address-0 term raises the mask revision from 1 to 3
+  // The ECO ORs this into the read data register's input, which holds the metal revision's value, 0
+  // for these addresses, while read_now and the register's own value otherwise. Bit 1 of the
+  // address-0 term raises the mask revision from 1 to 3.
   always_comb begin
     read_term = '0;
     if (read_timel) begin
@@ -134,22 +135,19 @@ module feco_patch (
   input  logic [13:0] write_address,
   input  logic [31:0] write_data,
   input  logic [3:0]  write_strobe,
-  input  logic [31:0] read_next,
-  output logic [31:0] read_next_tagged,
+  output logic [31:0] read_term,
   output logic        read_timel,
   output logic        write_timeh,
   input  logic [1:0]  sending,
   input  logic [2:0]  word_index0,
   input  logic [2:0]  word_index1,
   input  logic [2:0]  record_words_due,
-  input  logic [15:0] push_high,
-  output logic [15:0] push_high_tagged
+  output logic [15:0] push_term
 );
 
   logic        slot;
   logic        read_now;
   logic        write_taken;
-  logic [31:0] read_term;
   logic [47:0] time_count;
   logic [15:0] tag0;
   logic [15:0] tag1;
@@ -175,9 +173,6 @@ module feco_patch (
     .time_count    (time_count)
   );
 
-  // the read data register holds its value unless read_now, so the term goes in with read_now
-  assign read_next_tagged = read_next | read_term;
-
   feco_channel u_ch0 (
     .clk_tag    (clk_tag0),
     .rst_n      (rst_n),
@@ -194,8 +189,8 @@ module feco_patch (
     .tag        (tag1)
   );
 
-  // record words 0 to 2 hold 0 in bits 55:40, so the tag is ORed into the FIFO's write word
+  // record words 0 to 2 hold 0 in bits 55:40, so the ECO ORs the tag into the FIFO's write word
   assign record_word_in = |sending & (record_words_due != '0);
-  assign push_high_tagged = push_high | (record_word_in ? (sending[0] ? tag0 : tag1) : 16'd0);
+  assign push_term = record_word_in ? (sending[0] ? tag0 : tag1) : 16'd0;
 
 endmodule

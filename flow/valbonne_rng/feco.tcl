@@ -183,7 +183,9 @@ global_route -start_incremental
 set touched {}
 proc touch {net} {
   dict set ::touched [plain [$net getName]] $net
+  dict set ::ever_touched [plain [$net getName]] 1
 }
+set ever_touched {}
 set added {}
 set serial 0
 proc add_cell {master name {x ""} {y ""}} {
@@ -279,6 +281,9 @@ set patch_pins {}
 set new_registers {}
 foreach cell $patch_cells {
   set pins [lassign $cell name master]
+  if {[[[ord::get_db] findMaster $master] isSequential] && ![dict exists $scan_masters $master]} {
+    error "patch register $name is a $master, which has no scan twin in the settings"
+  }
   if {[dict exists $scan_masters $master]} {
     set inst [add_cell [dict get $scan_masters $master] $name]
     dict lappend new_registers [regsub {\[\d+\]\$.*$} $name {}] $inst
@@ -329,24 +334,36 @@ foreach {port name} $::feco(register_ports) {
 feed axi_phase [pin_net [register $::feco(phase_register)] Q]
 feed axi_rst_n [pin_net [register $::feco(axi_reset_register)] RESET_B]
 
-# read value, at the read data register's input
+# The patch's terms go in by an OR beside each pin they join, so that the present nets stay short:
+# at the read data register's input, and at the root of the buffers that carry the FIFO's write
+# word to every slot of the store.
+set or_cells {}
+proc or_in {name value load_pins term} {
+  set first [lindex $load_pins 0]
+  lassign [centre [$first getInst]] x y
+  set cell [add_cell $::feco(or_master) $name $x $y]
+  set tagged [new_net ${name}_out]
+  touch $value
+  [$cell findITerm A] connect $value
+  set term_net [new_net ${name}_term]
+  foreach iterm [patch_pins_of $term] {
+    $iterm connect $term_net
+  }
+  [$cell findITerm B] connect $term_net
+  foreach iterm $load_pins {
+    connect $iterm $tagged
+  }
+  [$cell findITerm X] connect $tagged
+  lappend ::or_cells $name
+}
 for {set bit 0} {$bit < 32} {incr bit} {
   set flop [register "$::feco(read_register)\[$bit\]"]
   set d [$flop findITerm D]
-  set value [$d getNet]
-  feed "read_next\[$bit\]" $value
-  set tagged [new_net "$::feco(prefix)_read_value_$bit"]
-  connect $d $tagged
-  foreach iterm [patch_pins_of "read_next_tagged\[$bit\]"] {
-    $iterm connect $tagged
-  }
+  or_in "$::feco(prefix)_read_or_$bit" [$d getNet] [list $d] "read_term\[$bit\]"
 }
-
-# FIFO write word, at the root of the buffers that carry it to every slot of the store
 proc even_root {net} {
-  set path [list $net]
-  set parity 0
   set chosen $net
+  set parity 0
   while {1} {
     set driver [driver_of $net]
     if {$driver eq ""} {
@@ -378,17 +395,13 @@ for {set bit 0} {$bit < 16} {incr bit} {
     }
     set root $this
   }
-  set tagged [new_net "$::feco(prefix)_push_word_$store_bit"]
-  foreach iterm [input_pins $root] {
-    if {![is_buffer [$iterm getInst]] && ![string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+  set loads [input_pins $root]
+  foreach iterm $loads {
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
       error "store bit $store_bit root [plain [$root getName]] feeds [plain [[$iterm getInst] getName]], not only buffers"
     }
-    connect $iterm $tagged
   }
-  feed "push_high\[$bit\]" $root
-  foreach iterm [patch_pins_of "push_high_tagged\[$bit\]"] {
-    $iterm connect $tagged
-  }
+  or_in "$::feco(prefix)_push_or_$store_bit" $root $loads "push_term\[$bit\]"
 }
 
 # enables of the gated groups
@@ -407,7 +420,7 @@ foreach channel {0 1} {
 # every port of the patch has found its net, or is a clock or reset built below
 dict for {port direction} $patch_ports {
   set base [regsub {\[\d+\]$} $port {}]
-  if {$base in {clk clk_read clk_write clk_tag0 clk_tag1 rst_n read_timel write_timeh read_next_tagged push_high_tagged}} {
+  if {$base in {clk clk_read clk_write clk_tag0 clk_tag1 rst_n read_timel write_timeh read_term push_term}} {
     continue
   }
   if {![dict exists $fed $port] && [llength [patch_pins_of $port]]} {
@@ -482,43 +495,10 @@ proc legalize_new {} {
   detailed_placement
 }
 
-# The new cells are spread from their first places into the free sites around them. The free
-# sites are mostly too narrow for a flop, so present cells within reach may shift along their rows
-# to make room; each such move is listed.
+# The new cells are spread from their first places into the free sites around them, the present
+# cells staying where they are.
 global_placement -skip_initial_place -density $::feco(density) -skip_io
-set bin [dbu $::feco(make_room)]
-set occupied {}
-dict for {name new} $added {
-  if {[$new getPlacementStatus] eq "PLACED"} {
-    lassign [centre $new] nx ny
-    dict set occupied "[expr {$nx / $bin}] [expr {$ny / $bin}]" 1
-  }
-}
-set near {}
-foreach inst $locked_cells {
-  lassign [centre $inst] x y
-  set bx [expr {$x / $bin}]
-  set by [expr {$y / $bin}]
-  set near_new 0
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      if {[dict exists $occupied "[expr {$bx + $dx}] [expr {$by + $dy}]"]} {
-        set near_new 1
-      }
-    }
-  }
-  set name [plain [$inst getName]]
-  set master [[$inst getMaster] getName]
-  if {$near_new && ![[$inst getMaster] isBlock] && ![regexp {^(spare_|clk|sram_clk_|port_buffer|tie_sram_)} $name] &&
-      ![string match $::clock(gate_masters) $master]} {
-    $inst setPlacementStatus PLACED
-    lappend near $inst
-  }
-}
-detailed_placement -max_displacement $::feco(max_displacement)
-foreach inst $near {
-  $inst setPlacementStatus LOCKED
-}
+legalize_new
 
 # nets carrying one signal through buffers, from the top of its buffer tree down
 proc buffer_tree {net} {
@@ -694,6 +674,38 @@ while {[llength $queue]} {
   }
 }
 
+# latest sink below each tree net today: a net whose sinks are already late takes no new branch,
+# because the branch's wire and load delay them further
+set subtree_late {}
+proc latest_below {net} {
+  set name [$net getName]
+  if {[dict exists $::subtree_late $name]} {
+    return [dict get $::subtree_late $name]
+  }
+  set latest 0.0
+  foreach iterm [input_pins $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match $::clock(gate_masters) [$master getName]] && $pin eq "CLK"} {
+      set below [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      set below [[$inst findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]] getNet]
+    } else {
+      set below ""
+      if {[$master isSequential] || [$master isBlock]} {
+        set latest [expr {max($latest, [arrival $iterm])}]
+      }
+    }
+    if {$below ne "" && $below ne "NULL"} {
+      set latest [expr {max($latest, [latest_below $below])}]
+    }
+  }
+  dict set ::subtree_late $name $latest
+  return $latest
+}
+set start_latest [latest_below [[$block findBTerm $::floorplan(clock_pin)] getNet]]
+
 # median register arrival, and what a leaf, or a gate and its leaf, adds below a tree net today
 proc median {values} {
   set values [lsort -real $values]
@@ -766,6 +778,47 @@ proc clusters {insts size} {
       lappend groups $group
     }
   }
+
+  # a few rounds of nearest centre, each centre taking at most size registers
+  for {set round 0} {$round < 8} {incr round} {
+    set centres {}
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $group {
+        lassign [centre $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+    set pairs {}
+    foreach item $items {
+      lassign $item inst x y
+      set index 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        lappend pairs [list $inst $index [expr {abs($x - $cx) + abs($y - $cy)}]]
+        incr index
+      }
+    }
+    set taken {}
+    set next [lrepeat [llength $centres] {}]
+    foreach pair [lsort -real -index 2 $pairs] {
+      lassign $pair inst index d
+      if {[dict exists $taken $inst] || [llength [lindex $next $index]] >= $size} {
+        continue
+      }
+      dict set taken $inst 1
+      lset next $index [concat [lindex $next $index] [list $inst]]
+    }
+    set groups {}
+    foreach group $next {
+      if {[llength $group]} {
+        lappend groups $group
+      }
+    }
+  }
   return $groups
 }
 
@@ -789,6 +842,9 @@ proc choose_parent {root offset x y} {
       if {[string match clk_trunk_* [plain [[$driver getInst] getName]]] || [string match sram_clk_* [plain [[$driver getInst] getName]]]} {
         continue
       }
+      if {[latest_below $net] > $::start_latest - $::feco(late_margin)} {
+        continue
+      }
       set error [expr {abs([arrival $driver] + $offset - $::target)}]
       if {$error > $tolerance} {
         continue
@@ -806,6 +862,7 @@ proc choose_parent {root offset x y} {
 }
 
 set clock_lines ""
+set clock_clusters {}
 foreach {group base port enable root} $::feco(groups) {
   set flops [dict get $new_registers $base]
   set index 0
@@ -839,10 +896,73 @@ foreach {group base port enable root} $::feco(groups) {
       lappend tree_cells $gate_name
       set top $gate_name
     }
-    append clock_lines [format "clock %-6s leaf %d: %d registers, %s on %s (arrival %.3f ns, %.1f um away)\n" $group $index \
-      [llength $pins] $top [plain [$parent getName]] [arrival [driver_of $parent]] [um $d]]
+    lappend clock_clusters [list $group $index [dict get $added $top] [expr {$top eq $leaf_name ? "A" : "CLK"}] $root \
+      [expr {$enable eq "" ? $leaf_offset : $gate_offset}] $x $y $pins]
     incr index
   }
+}
+
+# The tree nets' arrivals are those of the routed start, and a new branch adds its own wire, so the
+# arrivals of the new registers are estimated from the placed wires, and each branch whose registers
+# land off the window's median moves to another tree net, by the difference.
+proc cluster_arrival {pins} {
+  set values {}
+  foreach iterm $pins {
+    lappend values [arrival $iterm]
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+proc present_median {} {
+  set values {}
+  foreach item [flow_registers $::clock(gate_masters)] {
+    if {![dict exists $::added [plain [[[lindex $item 0] getInst] getName]]]} {
+      lappend values [arrival [lindex $item 0]]
+    }
+  }
+  return [median $values]
+}
+proc correct_branches {label} {
+  set ::target [present_median]
+  set moved_branches 0
+  set index 0
+  foreach cluster $::clock_clusters {
+    lassign $cluster group number top pin root offset x y pins
+    set miss [expr {[cluster_arrival $pins] - $::target}]
+    if {abs($miss) > $::feco(arrival_tolerance)} {
+      set offset [expr {$offset + $miss}]
+      set iterm [$top findITerm $pin]
+      set old [$iterm getNet]
+      set kept [$old isDoNotTouch]
+      $old setDoNotTouch 0
+      $iterm disconnect
+      $old setDoNotTouch $kept
+      touch $old
+      lassign [choose_parent $root $offset $x $y] parent d error
+      set kept [$parent isDoNotTouch]
+      $parent setDoNotTouch 0
+      connect $iterm $parent
+      $parent setDoNotTouch $kept
+      lset ::clock_clusters $index 5 $offset
+      incr moved_branches
+    }
+    incr index
+  }
+  append ::summary [format "clock %s: window median %.3f ns, %d branches moved\n" $label $::target $moved_branches]
+  return $moved_branches
+}
+legalize_new
+for {set pass 0} {$pass < $::feco(clock_passes)} {incr pass} {
+  estimate_parasitics -placement
+  if {[correct_branches "pass $pass, estimated wires"] == 0} {
+    break
+  }
+}
+foreach cluster $clock_clusters {
+  lassign $cluster group number top pin root offset x y pins
+  set parent [[$top findITerm $pin] getNet]
+  append clock_lines [format "clock %-6s leaf %d: %d registers, %s on %s (arrival %.3f ns, %.1f um away), registers at %.3f ns estimated\n" \
+    $group $number [llength $pins] [plain [$top getName]] [plain [$parent getName]] [arrival [driver_of $parent]] \
+    [um [distance $parent $x $y]] [cluster_arrival $pins]]
 }
 append summary $clock_lines
 
@@ -877,17 +997,22 @@ set scan_en_tree [buffer_tree [[$block findBTerm $::scan(enable_port)] getNet]]
 set scan_en_buffers [hang $scan_en_pins $scan_en_tree scan_en $::scan(enable_buffer) 1]
 
 # chains, followed from each scan input through flops, buffers and lockup latches
-proc next_links {net} {
+proc next_links {net {parity 0} {depth 0}} {
   set found {}
+  if {$depth > 6} {
+    return $found
+  }
   foreach iterm [input_pins $net] {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     set master [[$inst getMaster] getName]
-    if {$pin eq "SCD"} {
+    if {$pin eq "SCD" && $parity == 0} {
       lappend found [list flop $inst $iterm]
     } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && $pin eq "A"} {
-      lappend found {*}[next_links [[$inst findITerm X] getNet]]
-    } elseif {$master eq $::scan(lockup_master) && $pin eq "D"} {
+      lappend found {*}[next_links [[$inst findITerm X] getNet] $parity [expr {$depth + 1}]]
+    } elseif {[string match sg13g2_inv_* $master] && $pin eq "A"} {
+      lappend found {*}[next_links [[$inst findITerm Y] getNet] [expr {1 - $parity}] [expr {$depth + 1}]]
+    } elseif {$master eq $::scan(lockup_master) && $pin eq "D" && $parity == 0} {
       lappend found [list lockup $inst $iterm]
     }
   }
@@ -943,6 +1068,10 @@ for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
       set previous ""
     }
     set net [[$inst findITerm Q] getNet]
+  }
+  set out_net [[$block findBTerm "$::scan(out_port)\[$chain\]"] getNet]
+  if {[lsearch -exact [buffer_tree $net] $out_net] < 0} {
+    error "chain $chain ends at [plain [$net getName]] after [llength $flops] flops, short of $::scan(out_port)\[$chain\]"
   }
   lappend chains [list $flops $links]
 }
@@ -1146,11 +1275,14 @@ for {set round 2} {$round <= $::feco(rounds)} {incr round} {
     set worst_hold [expr {min($worst_hold, [sta::worst_slack -min -scene $corner])}]
     set worst_setup [expr {min($worst_setup, [sta::worst_slack -max -scene $corner])}]
   }
-  if {$worst_hold >= $::feco(hold_margin) && $worst_setup >= 0} {
-    break
-  }
   set ::touched {}
   global_route -start_incremental
+  # branches move on extracted wires once, so that the last route is the one measured
+  set branches [expr {$round == 2 ? [correct_branches "round [expr {$round - 1}], extracted wires"] : 0}]
+  if {$worst_hold >= $::feco(hold_margin) && $worst_setup >= 0 && $branches == 0} {
+    global_route -end_incremental
+    break
+  }
   set before [cell_state]
   repair_timing -setup -skip_pin_swap
   note_added $before setup
@@ -1201,6 +1333,13 @@ dict for {name state} $start_cells {
     lappend moved $name
   }
 }
+foreach name $moved {
+  foreach iterm [[find_inst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      dict set ever_touched [plain [[$iterm getNet] getName]] 1
+    }
+  }
+}
 if {[llength $resized] || [llength $removed]} {
   error "present cells changed: resized [llength $resized] [lrange $resized 0 9], removed [llength $removed] [lrange $removed 0 9]"
 }
@@ -1226,6 +1365,31 @@ foreach gds [concat [list $::kit(cell_gds)] [lmap macro $::kit(macros) {set ::ki
   puts $views "gds $gds"
 }
 close $views
+
+# the chains as they now run, for the shift simulation
+set list_file [open $::flow(build)/scan_chains.txt w]
+for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
+  set net [[$block findBTerm "$::scan(in_port)\[$chain\]"] getNet]
+  set lines {}
+  set count 0
+  set domain clk
+  while {1} {
+    set next [next_links $net]
+    if {[llength $next] != 1} {
+      break
+    }
+    lassign [lindex $next 0] kind inst iterm
+    if {$kind eq "flop"} {
+      set domain [clock_domain $inst]
+      incr count
+    }
+    lappend lines "  $kind [plain [$inst getName]] $domain"
+    set net [[$inst findITerm Q] getNet]
+  }
+  puts $list_file "chain $chain $::scan(in_port)\[$chain\] $::scan(out_port)\[$chain\] $count"
+  puts $list_file [join $lines \n]
+}
+close $list_file
 
 # timing on the final extraction
 read_extraction final
@@ -1270,9 +1434,10 @@ foreach cell $::feco(metal_spares) {
 foreach line $reverted {
   puts $output [join [list reverted [lindex $line 0] - - - [lrange $line 1 end]] \t]
 }
-foreach name [lsort [dict keys $touched]] {
-  if {[dict exists $start_nets $name]} {
-    puts $output [join [list rerouted $name - - - [llength [[dict get $touched $name] getITerms]]] \t]
+foreach name [lsort [dict keys $ever_touched]] {
+  set net [$block findNet [escaped $name]]
+  if {$net ne "NULL" && [dict exists $start_nets $name]} {
+    puts $output [join [list rerouted $name - - - "[llength [$net getITerms]] pins"] \t]
   }
 }
 foreach item [split [string trim $scan_lines] \n] {
@@ -1288,12 +1453,18 @@ append summary "cells added [dict size $added], tree cells [llength $tree_cells]
 append summary "present cells moved to make room [llength $moved]\n"
 append summary "metal revision taken back: [join $reverted {; }]; freed $::feco(freed)\n"
 set rerouted 0
-dict for {name net} $touched {
+set routed_new 0
+dict for {name flag} $ever_touched {
+  if {[$block findNet [escaped $name]] eq "NULL"} {
+    continue
+  }
   if {[dict exists $start_nets $name]} {
     incr rerouted
+  } else {
+    incr routed_new
   }
 }
-append summary "nets rerouted [dict size $touched], of them present before [expr {$rerouted}]\n"
+append summary "present nets rerouted $rerouted, new nets routed $routed_new\n"
 append summary $scan_lines
 append summary [flow_clock_summary [flow_registers $::clock(gate_masters)] [flow_sram_clock_pins $::clock(sram_pins)] \
   $::clock(neighbour_radius) $reach]

@@ -61,23 +61,26 @@ set ::feco(leaf_master) sg13g2_buf_4
 set ::feco(gate_master) sg13g2_slgcp_1
 set ::feco(leaf_size) 8
 set ::feco(max_fanout) 8
+set ::feco(or_master) sg13g2_or2_2
 
 # Tree nets take a new leaf or gate only where their arrival, plus the delay of what hangs below
 # it on the present tree, lands the new registers within this much of the registers' median.
 set ::feco(arrival_tolerance) 0.04
+set ::feco(clock_passes) 3
+# A tree net whose latest sink is within this of the present latest takes no new branch.
+set ::feco(late_margin) 0.12
 
 # plain flops of the patch and their scan twins
 set ::feco(scan_swap) {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
 }
 
 # names of the cells and nets the ECO adds
 set ::feco(prefix) feco
 set ::feco(hold_margin) $::route(final_hold_margin)
-set ::feco(rounds) 2
+set ::feco(rounds) 3
 set ::feco(antenna_rounds) 3
 set ::feco(placement_passes) 30
 set ::feco(density) 0.8
-set ::feco(make_room) 30.0
-set ::feco(max_displacement) 40
