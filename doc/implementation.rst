@@ -545,6 +545,57 @@ used to ``build/metal/spares_used.txt``, for the own spare check, and every spar
 touched to ``build/metal/metal_changes.tsv``, from which ``make metal-record`` writes
 ``runs/metal_changes.txt`` and the figures of ``runs/metal.rst``.
 
+Functional ECO
+--------------
+
+The time-tag level ``valbonne_rng_feco`` is the metal revision's routed database with the time
+count, ``TIMEL``, ``TIMEH`` and a tag latch in each channel added by a scripted stage
+(``make feco``, ``flow/valbonne_rng/feco.tcl`` with ``settings/feco.tcl``). The stage starts only
+from the metal DEF whose SHA-256 is in ``runs/metal_def.sha256`` and reads the later kit
+throughout.
+
+The added logic is described in ``eco/feco_patch.sv``, whose ports are nets of the database, and
+is synthesized alone on the later kit without the banned cells (``constraints/feco_patch.sdc``,
+5 ns, so that the 48-bit carry chain keeps room for the longer wires of free sites). Its registers
+take the names that the level's reference netlist gives them, so that equivalence matches them
+register by register, and become scan flops. The stage then:
+
+1. takes the metal revision back: the two spare gates return to their tie and the read mux pins
+   they fed take their released nets again, so ``ID`` bits 0 and 1 come from the patch,
+2. joins the patch inputs to register outputs of the database, and ORs its terms in beside the
+   read data register's input and beside the root of the buffers that carry each FIFO write bit
+   to the 31 store slots, where the present value is 0 for the new addresses and record words,
+3. places the new cells at the mean of the pins they share a net with, spreads them by global
+   placement with every present cell locked, and legalizes them into free sites, so no present
+   cell moves,
+4. moves a patch input to another net of the same buffer tree, or behind a new buffer, where its
+   register's net has no fanout slot left, and hangs the reset and scan enable pins on new buffers
+   that join the nearest nets of the present trees with a free slot,
+5. builds the clock (below), stitches the new flops into the chains (below), repairs on the new
+   cells alone with every present cell and net ``dont_touch``, and routes only the new and changed
+   nets incrementally, with a second round of repair on the extracted wires.
+
+Clock. Each register group gets buf_4 leaves of at most 8 registers, clustered by place: the
+count on the core tree, the read latch and write register behind an slgcp gate each on the core
+tree, and each channel's tag latch behind gates on that channel's unit clock. A leaf or gate hangs
+on a tree net above the leaves with a free slot, never on a present leaf, chosen by the net's
+arrival plus what a leaf (or a gate and its leaf) adds below a tree net today, so that the
+registers land at the present registers' median. Nets whose latest sink is already within 0.12 ns
+of the present latest are passed over, because the new branch's wire delays their sinks too. The
+choice is corrected on placed wires and once more on extracted ones.
+
+Scan. The chains are followed from each scan input through buffers, inverter pairs and lockup
+latches. Each new flop goes to the chain whose nearest link between two ``clk`` registers passes
+nearest, the shortest chain taking the next flop so that the lengths stay within one flop, and
+a link's new flops go in ahead of its far flop. No chain changes clock, so no lockup latch is
+added. The stage writes the chains as they run to ``build/feco/scan_chains.txt`` for the shift
+simulation.
+
+The stage stops if a present cell changed master or was removed, and lists every added cell, tree
+cell with its arrival, register with its clock arrival, chain change, spare, pin taken back and
+present net rerouted in ``build/feco/feco_changes.tsv``, from which ``make feco-record`` writes
+``runs/feco_changes.txt``.
+
 Fast grade
 ----------
 

@@ -715,7 +715,7 @@ set register_arrivals {}
 foreach item [flow_registers $::clock(gate_masters)] {
   lappend register_arrivals [arrival [lindex $item 0]]
 }
-set target [median $register_arrivals]
+set target [expr {[median $register_arrivals] + $::feco(arrival_aim)}]
 set leaf_offsets {}
 set gate_offsets {}
 dict for {name item} $tree_nets {
@@ -825,7 +825,9 @@ proc clusters {insts size} {
 set tree_cells {}
 proc choose_parent {root offset x y} {
   set best ""
-  foreach tolerance [list $::feco(arrival_tolerance) [expr {2 * $::feco(arrival_tolerance)}] [expr {4 * $::feco(arrival_tolerance)}]] {
+  set closest ""
+  foreach {tolerance margin} [list $::feco(arrival_tolerance) $::feco(late_margin) [expr {2 * $::feco(arrival_tolerance)}] $::feco(late_margin) \
+      [expr {2 * $::feco(arrival_tolerance)}] [expr {$::feco(late_margin) / 2}] [expr {4 * $::feco(arrival_tolerance)}] 0.0] {
     dict for {name item} $::tree_nets {
       lassign $item net net_root leaf
       if {$leaf || $net_root ne $root || [free_slots $net] <= 0} {
@@ -842,10 +844,13 @@ proc choose_parent {root offset x y} {
       if {[string match clk_trunk_* [plain [[$driver getInst] getName]]] || [string match sram_clk_* [plain [[$driver getInst] getName]]]} {
         continue
       }
-      if {[latest_below $net] > $::start_latest - $::feco(late_margin)} {
+      if {[latest_below $net] > $::start_latest - $margin} {
         continue
       }
       set error [expr {abs([arrival $driver] + $offset - $::target)}]
+      if {$closest eq "" || $error < [lindex $closest 2]} {
+        set closest [list $net [distance $net $x $y] $error]
+      }
       if {$error > $tolerance} {
         continue
       }
@@ -858,7 +863,11 @@ proc choose_parent {root offset x y} {
       return $best
     }
   }
-  error "no tree net under $root lands a leaf near ([um $x], [um $y]) within [expr {4 * $::feco(arrival_tolerance)}] ns of the register window"
+  # none within reach of the aim: the net whose arrival comes nearest
+  if {$closest eq ""} {
+    error "no tree net under $root has a free slot for a leaf near ([um $x], [um $y])"
+  }
+  return $closest
 }
 
 set clock_lines ""
@@ -922,7 +931,7 @@ proc present_median {} {
   return [median $values]
 }
 proc correct_branches {label} {
-  set ::target [present_median]
+  set ::target [expr {[present_median] + $::feco(arrival_aim)}]
   set moved_branches 0
   set index 0
   foreach cluster $::clock_clusters {
@@ -1277,8 +1286,8 @@ for {set round 2} {$round <= $::feco(rounds)} {incr round} {
   }
   set ::touched {}
   global_route -start_incremental
-  # branches move on extracted wires once, so that the last route is the one measured
-  set branches [expr {$round == 2 ? [correct_branches "round [expr {$round - 1}], extracted wires"] : 0}]
+  # branches move on extracted wires, but not in the last round, so that the last route is measured
+  set branches [expr {$round < $::feco(rounds) ? [correct_branches "round [expr {$round - 1}], extracted wires"] : 0}]
   if {$worst_hold >= $::feco(hold_margin) && $worst_setup >= 0 && $branches == 0} {
     global_route -end_incremental
     break

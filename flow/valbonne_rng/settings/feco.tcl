@@ -67,6 +67,9 @@ set ::feco(or_master) sg13g2_or2_2
 # it on the present tree, lands the new registers within this much of the registers' median.
 set ::feco(arrival_tolerance) 0.04
 set ::feco(clock_passes) 3
+# The branches aim this far below the present registers' median, because a leaf's own spread and
+# the wires that the router adds land its latest registers later than its mean.
+set ::feco(arrival_aim) -0.06
 # A tree net whose latest sink is within this of the present latest takes no new branch.
 set ::feco(late_margin) 0.12
 
@@ -80,7 +83,7 @@ set ::feco(scan_swap) {
 # names of the cells and nets the ECO adds
 set ::feco(prefix) feco
 set ::feco(hold_margin) $::route(final_hold_margin)
-set ::feco(rounds) 3
+set ::feco(rounds) 4
 set ::feco(antenna_rounds) 3
 set ::feco(placement_passes) 30
 set ::feco(density) 0.8
