@@ -455,11 +455,39 @@ proc net_pins_for_placement {inst} {
   }
   return $nets
 }
+# Each register group is drawn to the present registers beside which it belongs, so that its leaves
+# lie near the tree nets that clock those registers.
+set anchors {}
+foreach {base pattern} $::feco(anchors) {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  dict for {name inst} $registers {
+    if {[string match $pattern $name]} {
+      lassign [centre $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no register matches the anchor $pattern of $base"
+  }
+  foreach inst [dict get $new_registers $base] {
+    dict set anchors [$inst getId] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+}
 for {set pass 0} {$pass < $::feco(placement_passes)} {incr pass} {
   dict for {id inst} $movable {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
+    if {[dict exists $anchors $id]} {
+      lassign [dict get $anchors $id] x y
+      set sum_x [expr {$::feco(anchor_weight) * $x}]
+      set sum_y [expr {$::feco(anchor_weight) * $y}]
+      set count $::feco(anchor_weight)
+    }
     foreach net [net_pins_for_placement $inst] {
       foreach iterm [$net getITerms] {
         set other [$iterm getInst]
@@ -674,39 +702,9 @@ while {[llength $queue]} {
   }
 }
 
-# latest sink below each tree net today: a net whose sinks are already late takes no new branch,
-# because the branch's wire and load delay them further
-set subtree_late {}
-proc latest_below {net} {
-  set name [$net getName]
-  if {[dict exists $::subtree_late $name]} {
-    return [dict get $::subtree_late $name]
-  }
-  set latest 0.0
-  foreach iterm [input_pins $net] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match $::clock(gate_masters) [$master getName]] && $pin eq "CLK"} {
-      set below [[$inst findITerm GCLK] getNet]
-    } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
-      set below [[$inst findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]] getNet]
-    } else {
-      set below ""
-      if {[$master isSequential] || [$master isBlock]} {
-        set latest [expr {max($latest, [arrival $iterm])}]
-      }
-    }
-    if {$below ne "" && $below ne "NULL"} {
-      set latest [expr {max($latest, [latest_below $below])}]
-    }
-  }
-  dict set ::subtree_late $name $latest
-  return $latest
-}
-set start_latest [latest_below [[$block findBTerm $::floorplan(clock_pin)] getNet]]
-
-# median register arrival, and what a leaf, or a gate and its leaf, adds below a tree net today
+# Each new branch hangs on a tree net one level above the leaves, beside siblings of its own kind
+# (a leaf, or a gate with its leaf) whose registers arrive at the present registers' median, so
+# that it inherits their arrival. The net's driver is the nearest such with a free slot.
 proc median {values} {
   set values [lsort -real $values]
   return [lindex $values [expr {[llength $values] / 2}]]
@@ -715,47 +713,56 @@ set register_arrivals {}
 foreach item [flow_registers $::clock(gate_masters)] {
   lappend register_arrivals [arrival [lindex $item 0]]
 }
-set target [expr {[median $register_arrivals] + $::feco(arrival_aim)}]
-set leaf_offsets {}
-set gate_offsets {}
+set target [median $register_arrivals]
+
+proc register_arrivals_below {net} {
+  set values {}
+  foreach iterm [input_pins $net] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend values [arrival $iterm]
+    }
+  }
+  return $values
+}
+
+# siblings below each tree net: kind leaf or gate, and the median arrival of their registers
+set siblings {}
 dict for {name item} $tree_nets {
   lassign $item net root leaf
-  if {!$leaf} {
+  if {$leaf || [free_slots $net] <= 0} {
     continue
   }
   set driver [driver_of $net]
-  if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+  if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set above [[[$driver getInst] findITerm A] getNet]
-  set sinks {}
+  if {[regexp {^(clk_trunk_|sram_clk_)} [plain [[$driver getInst] getName]]]} {
+    continue
+  }
+  set leaves {}
+  set gates {}
   foreach iterm [input_pins $net] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend sinks [arrival $iterm]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match $::clock(gate_masters) $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      foreach below [input_pins [[$inst findITerm GCLK] getNet]] {
+        if {[is_buffer [$below getInst]]} {
+          lappend gates {*}[register_arrivals_below [[[$below getInst] findITerm X] getNet]]
+        }
+      }
+    } elseif {[is_buffer $inst]} {
+      lappend leaves {*}[register_arrivals_below [[$inst findITerm X] getNet]]
     }
   }
-  if {[llength $sinks] == 0} {
-    continue
+  if {[llength $leaves]} {
+    lappend siblings [list $net $root leaf [median $leaves]]
   }
-  set above_driver [driver_of $above]
-  if {$above_driver eq ""} {
-    continue
-  }
-  set offset [expr {[median $sinks] - [arrival $above_driver]}]
-  if {[string match $::clock(gate_masters) [[[$above_driver getInst] getMaster] getName]]} {
-    set gate_in [[[$above_driver getInst] findITerm CLK] getNet]
-    set gate_driver [driver_of $gate_in]
-    if {$gate_driver ne ""} {
-      lappend gate_offsets [expr {[median $sinks] - [arrival $gate_driver]}]
-    }
-  } elseif {$root ne "gated"} {
-    lappend leaf_offsets $offset
+  if {[llength $gates]} {
+    lappend siblings [list $net $root gate [median $gates]]
   }
 }
-set leaf_offset [median $leaf_offsets]
-set gate_offset [median $gate_offsets]
-append summary [format "register window median %.3f ns; below a tree net, a leaf adds %.3f ns and a gate with its leaf %.3f ns\n" \
-  $target $leaf_offset $gate_offset]
+append summary [format "register window median %.3f ns; %d tree nets with a free slot beside leaves or gates\n" \
+  $target [llength $siblings]]
 
 proc clusters {insts size} {
   set items {}
@@ -823,55 +830,28 @@ proc clusters {insts size} {
 }
 
 set tree_cells {}
-proc choose_parent {root offset x y} {
-  set best ""
-  set closest ""
-  foreach {tolerance margin} [list $::feco(arrival_tolerance) $::feco(late_margin) [expr {2 * $::feco(arrival_tolerance)}] $::feco(late_margin) \
-      [expr {2 * $::feco(arrival_tolerance)}] [expr {$::feco(late_margin) / 2}] [expr {4 * $::feco(arrival_tolerance)}] 0.0] {
-    dict for {name item} $::tree_nets {
-      lassign $item net net_root leaf
-      if {$leaf || $net_root ne $root || [free_slots $net] <= 0} {
-        continue
-      }
-      set driver [driver_of $net]
-      if {$driver eq ""} {
-        continue
-      }
-      set master [[[$driver getInst] getMaster] getName]
-      if {![regexp {^sg13g2_buf_} $master] && ![string match $::clock(gate_masters) $master]} {
-        continue
-      }
-      if {[string match clk_trunk_* [plain [[$driver getInst] getName]]] || [string match sram_clk_* [plain [[$driver getInst] getName]]]} {
-        continue
-      }
-      if {[latest_below $net] > $::start_latest - $margin} {
-        continue
-      }
-      set error [expr {abs([arrival $driver] + $offset - $::target)}]
-      if {$closest eq "" || $error < [lindex $closest 2]} {
-        set closest [list $net [distance $net $x $y] $error]
-      }
-      if {$error > $tolerance} {
+proc choose_parent {root kind x y} {
+  foreach tolerance [list $::feco(arrival_tolerance) [expr {2 * $::feco(arrival_tolerance)}] \
+      [expr {3 * $::feco(arrival_tolerance)}]] {
+    set best ""
+    foreach item $::siblings {
+      lassign $item net net_root net_kind arrival
+      if {$net_root ne $root || $net_kind ne $kind || [free_slots $net] <= 0 || abs($arrival - $::target) > $tolerance} {
         continue
       }
       set d [distance $net $x $y]
       if {$best eq "" || $d < [lindex $best 1]} {
-        set best [list $net $d $error]
+        set best [list $net $d $arrival]
       }
     }
     if {$best ne ""} {
       return $best
     }
   }
-  # none within reach of the aim: the net whose arrival comes nearest
-  if {$closest eq ""} {
-    error "no tree net under $root has a free slot for a leaf near ([um $x], [um $y])"
-  }
-  return $closest
+  error "no tree net under $root with a free slot has $kind siblings within [expr {3 * $::feco(arrival_tolerance)}] ns of the register median"
 }
 
 set clock_lines ""
-set clock_clusters {}
 foreach {group base port enable root} $::feco(groups) {
   set flops [dict get $new_registers $base]
   set index 0
@@ -890,7 +870,7 @@ foreach {group base port enable root} $::feco(groups) {
     }
     lappend tree_cells $leaf_name
     if {$enable eq ""} {
-      lassign [choose_parent $root $leaf_offset $x $y] parent d error
+      lassign [choose_parent $root leaf $x $y] parent d sibling
       connect [$leaf findITerm A] $parent
       set top $leaf_name
     } else {
@@ -900,78 +880,15 @@ foreach {group base port enable root} $::feco(groups) {
       [$gate findITerm GCLK] connect $gated_net
       [$leaf findITerm A] connect $gated_net
       connect [$gate findITerm GATE] [dict get $enable_nets $enable]
-      lassign [choose_parent $root $gate_offset $x $y] parent d error
+      lassign [choose_parent $root gate $x $y] parent d sibling
       connect [$gate findITerm CLK] $parent
       lappend tree_cells $gate_name
       set top $gate_name
     }
-    lappend clock_clusters [list $group $index [dict get $added $top] [expr {$top eq $leaf_name ? "A" : "CLK"}] $root \
-      [expr {$enable eq "" ? $leaf_offset : $gate_offset}] $x $y $pins]
+    append clock_lines [format "clock %-6s leaf %d: %d registers, %s on %s (%.1f um away), siblings' registers at %.3f ns\n" \
+      $group $index [llength $pins] $top [plain [$parent getName]] [um $d] $sibling]
     incr index
   }
-}
-
-# The tree nets' arrivals are those of the routed start, and a new branch adds its own wire, so the
-# arrivals of the new registers are estimated from the placed wires, and each branch whose registers
-# land off the window's median moves to another tree net, by the difference.
-proc cluster_arrival {pins} {
-  set values {}
-  foreach iterm $pins {
-    lappend values [arrival $iterm]
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-proc present_median {} {
-  set values {}
-  foreach item [flow_registers $::clock(gate_masters)] {
-    if {![dict exists $::added [plain [[[lindex $item 0] getInst] getName]]]} {
-      lappend values [arrival [lindex $item 0]]
-    }
-  }
-  return [median $values]
-}
-proc correct_branches {label} {
-  set ::target [expr {[present_median] + $::feco(arrival_aim)}]
-  set moved_branches 0
-  set index 0
-  foreach cluster $::clock_clusters {
-    lassign $cluster group number top pin root offset x y pins
-    set miss [expr {[cluster_arrival $pins] - $::target}]
-    if {abs($miss) > $::feco(arrival_tolerance)} {
-      set offset [expr {$offset + $miss}]
-      set iterm [$top findITerm $pin]
-      set old [$iterm getNet]
-      set kept [$old isDoNotTouch]
-      $old setDoNotTouch 0
-      $iterm disconnect
-      $old setDoNotTouch $kept
-      touch $old
-      lassign [choose_parent $root $offset $x $y] parent d error
-      set kept [$parent isDoNotTouch]
-      $parent setDoNotTouch 0
-      connect $iterm $parent
-      $parent setDoNotTouch $kept
-      lset ::clock_clusters $index 5 $offset
-      incr moved_branches
-    }
-    incr index
-  }
-  append ::summary [format "clock %s: window median %.3f ns, %d branches moved\n" $label $::target $moved_branches]
-  return $moved_branches
-}
-legalize_new
-for {set pass 0} {$pass < $::feco(clock_passes)} {incr pass} {
-  estimate_parasitics -placement
-  if {[correct_branches "pass $pass, estimated wires"] == 0} {
-    break
-  }
-}
-foreach cluster $clock_clusters {
-  lassign $cluster group number top pin root offset x y pins
-  set parent [[$top findITerm $pin] getNet]
-  append clock_lines [format "clock %-6s leaf %d: %d registers, %s on %s (arrival %.3f ns, %.1f um away), registers at %.3f ns estimated\n" \
-    $group $number [llength $pins] [plain [$top getName]] [plain [$parent getName]] [arrival [driver_of $parent]] \
-    [um [distance $parent $x $y]] [cluster_arrival $pins]]
 }
 append summary $clock_lines
 
@@ -1286,9 +1203,7 @@ for {set round 2} {$round <= $::feco(rounds)} {incr round} {
   }
   set ::touched {}
   global_route -start_incremental
-  # branches move on extracted wires, but not in the last round, so that the last route is measured
-  set branches [expr {$round < $::feco(rounds) ? [correct_branches "round [expr {$round - 1}], extracted wires"] : 0}]
-  if {$worst_hold >= $::feco(hold_margin) && $worst_setup >= 0 && $branches == 0} {
+  if {$worst_hold >= $::feco(hold_margin) && $worst_setup >= 0} {
     global_route -end_incremental
     break
   }

@@ -63,15 +63,9 @@ set ::feco(leaf_size) 8
 set ::feco(max_fanout) 8
 set ::feco(or_master) sg13g2_or2_2
 
-# Tree nets take a new leaf or gate only where their arrival, plus the delay of what hangs below
-# it on the present tree, lands the new registers within this much of the registers' median.
-set ::feco(arrival_tolerance) 0.04
-set ::feco(clock_passes) 3
-# The branches aim this far below the present registers' median, because a leaf's own spread and
-# the wires that the router adds land its latest registers later than its mean.
-set ::feco(arrival_aim) -0.06
-# A tree net whose latest sink is within this of the present latest takes no new branch.
-set ::feco(late_margin) 0.12
+# A new branch takes a tree net whose present leaves or gates land their registers within this of
+# the registers' median, widened twice where no such net has a free slot.
+set ::feco(arrival_tolerance) 0.03
 
 # plain flops of the patch and their scan twins
 set ::feco(scan_swap) {
@@ -83,7 +77,18 @@ set ::feco(scan_swap) {
 # names of the cells and nets the ECO adds
 set ::feco(prefix) feco
 set ::feco(hold_margin) $::route(final_hold_margin)
-set ::feco(rounds) 4
+set ::feco(rounds) 2
 set ::feco(antenna_rounds) 3
 set ::feco(placement_passes) 30
+
+# present registers that each new group is placed beside, and the pull of that place against the
+# group's own nets, counted in pins
+set ::feco(anchors) {
+  u_regs.time_count u_regs.read_data*
+  u_regs.time_read_high u_regs.read_data*
+  u_regs.time_write_high u_regs.read_data*
+  u_ch0.u_tracker.record_time u_ch0.u_tracker.record_counter*
+  u_ch1.u_tracker.record_time u_ch1.u_tracker.record_counter*
+}
+set ::feco(anchor_weight) 6
 set ::feco(density) 0.8
