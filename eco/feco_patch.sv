@@ -75,9 +75,12 @@ module feco_time (
 
 endmodule
 
+// The tag latch loads at the strobe through its input mux, on a leaf of the channel's clock: a gate
+// of its own could not be matched to the register window there.
 module feco_tag (
   input  logic        clk_tag,
   input  logic        rst_n,
+  input  logic        strobe,
   input  logic [47:0] time_count,
   output logic [47:0] record_time
 );
@@ -85,7 +88,7 @@ module feco_tag (
   always_ff @(posedge clk_tag or negedge rst_n) begin
     if (!rst_n) begin
       record_time <= '0;
-    end else begin
+    end else if (strobe) begin
       record_time <= time_count;
     end
   end
@@ -95,6 +98,7 @@ endmodule
 module feco_channel (
   input  logic        clk_tag,
   input  logic        rst_n,
+  input  logic        strobe,
   input  logic [47:0] time_count,
   input  logic [2:0]  word_index,
   output logic [15:0] tag
@@ -105,6 +109,7 @@ module feco_channel (
   feco_tag u_tracker (
     .clk_tag     (clk_tag),
     .rst_n       (rst_n),
+    .strobe      (strobe),
     .time_count  (time_count),
     .record_time (record_time)
   );
@@ -138,6 +143,8 @@ module feco_patch (
   output logic [31:0] read_term,
   output logic        read_timel,
   output logic        write_timeh,
+  input  logic        strobe0,
+  input  logic        strobe1,
   input  logic [1:0]  sending,
   input  logic [2:0]  word_index0,
   input  logic [2:0]  word_index1,
@@ -176,6 +183,7 @@ module feco_patch (
   feco_channel u_ch0 (
     .clk_tag    (clk_tag0),
     .rst_n      (rst_n),
+    .strobe     (strobe0),
     .time_count (time_count),
     .word_index (word_index0),
     .tag        (tag0)
@@ -184,6 +192,7 @@ module feco_patch (
   feco_channel u_ch1 (
     .clk_tag    (clk_tag1),
     .rst_n      (rst_n),
+    .strobe     (strobe1),
     .time_count (time_count),
     .word_index (word_index1),
     .tag        (tag1)

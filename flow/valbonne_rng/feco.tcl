@@ -414,7 +414,7 @@ foreach port {read_timel write_timeh} {
   dict set enable_nets $port $net
 }
 foreach channel {0 1} {
-  dict set enable_nets strobe$channel [pin_net [register $::feco(strobe_register,$channel)] D]
+  feed strobe$channel [pin_net [register $::feco(strobe_register,$channel)] D]
 }
 
 # every port of the patch has found its net, or is a clock or reset built below
@@ -702,67 +702,10 @@ while {[llength $queue]} {
   }
 }
 
-# Each new branch hangs on a tree net one level above the leaves, beside siblings of its own kind
-# (a leaf, or a gate with its leaf) whose registers arrive at the present registers' median, so
-# that it inherits their arrival. The net's driver is the nearest such with a free slot.
 proc median {values} {
   set values [lsort -real $values]
   return [lindex $values [expr {[llength $values] / 2}]]
 }
-set register_arrivals {}
-foreach item [flow_registers $::clock(gate_masters)] {
-  lappend register_arrivals [arrival [lindex $item 0]]
-}
-set target [median $register_arrivals]
-
-proc register_arrivals_below {net} {
-  set values {}
-  foreach iterm [input_pins $net] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
-      lappend values [arrival $iterm]
-    }
-  }
-  return $values
-}
-
-# siblings below each tree net: kind leaf or gate, and the median arrival of their registers
-set siblings {}
-dict for {name item} $tree_nets {
-  lassign $item net root leaf
-  if {$leaf || [free_slots $net] <= 0} {
-    continue
-  }
-  set driver [driver_of $net]
-  if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  if {[regexp {^(clk_trunk_|sram_clk_)} [plain [[$driver getInst] getName]]]} {
-    continue
-  }
-  set leaves {}
-  set gates {}
-  foreach iterm [input_pins $net] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match $::clock(gate_masters) $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-      foreach below [input_pins [[$inst findITerm GCLK] getNet]] {
-        if {[is_buffer [$below getInst]]} {
-          lappend gates {*}[register_arrivals_below [[[$below getInst] findITerm X] getNet]]
-        }
-      }
-    } elseif {[is_buffer $inst]} {
-      lappend leaves {*}[register_arrivals_below [[$inst findITerm X] getNet]]
-    }
-  }
-  if {[llength $leaves]} {
-    lappend siblings [list $net $root leaf [median $leaves]]
-  }
-  if {[llength $gates]} {
-    lappend siblings [list $net $root gate [median $gates]]
-  }
-}
-append summary [format "register window median %.3f ns; %d tree nets with a free slot beside leaves or gates\n" \
-  $target [llength $siblings]]
 
 proc clusters {insts size} {
   set items {}
@@ -830,28 +773,50 @@ proc clusters {insts size} {
 }
 
 set tree_cells {}
-proc choose_parent {root kind x y} {
-  foreach tolerance [list $::feco(arrival_tolerance) [expr {2 * $::feco(arrival_tolerance)}] \
-      [expr {3 * $::feco(arrival_tolerance)}]] {
-    set best ""
-    foreach item $::siblings {
-      lassign $item net net_root net_kind arrival
-      if {$net_root ne $root || $net_kind ne $kind || [free_slots $net] <= 0 || abs($arrival - $::target) > $tolerance} {
-        continue
-      }
-      set d [distance $net $x $y]
-      if {$best eq "" || $d < [lindex $best 1]} {
-        set best [list $net $d $arrival]
-      }
+
+# candidate tree nets for a branch: above the leaves, on the branch's own clock, with a free slot,
+# nearest first
+proc candidates {root x y} {
+  set found {}
+  dict for {name item} $::tree_nets {
+    lassign $item net net_root leaf
+    if {$leaf || $net_root ne $root || [free_slots $net] <= 0} {
+      continue
     }
-    if {$best ne ""} {
-      return $best
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      continue
     }
+    if {[regexp {^(clk_trunk_|sram_clk_)} [plain [[$driver getInst] getName]]]} {
+      continue
+    }
+    lappend found [list $net [distance $net $x $y]]
   }
-  error "no tree net under $root with a free slot has $kind siblings within [expr {3 * $::feco(arrival_tolerance)}] ns of the register median"
+  return [lrange [lsort -real -index 1 $found] 0 [expr {$::feco(candidates) - 1}]]
+}
+proc hang_clock {iterm net} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+}
+proc unhang_clock {iterm} {
+  set net [$iterm getNet]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $net setDoNotTouch $kept
+}
+proc pins_arrival {pins} {
+  set values {}
+  foreach iterm $pins {
+    lappend values [arrival $iterm]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
 
-set clock_lines ""
+# leaves, and gates for the gated groups, placed with their registers
+set branches {}
 foreach {group base port enable root} $::feco(groups) {
   set flops [dict get $new_registers $base]
   set index 0
@@ -869,30 +834,62 @@ foreach {group base port enable root} $::feco(groups) {
       $iterm connect $leaf_net
     }
     lappend tree_cells $leaf_name
-    if {$enable eq ""} {
-      lassign [choose_parent $root leaf $x $y] parent d sibling
-      connect [$leaf findITerm A] $parent
-      set top $leaf_name
-    } else {
+    set top $leaf
+    set pin A
+    if {$enable ne ""} {
       set gate_name "$::feco(prefix)_clk_${group}_gate_$index"
       set gate [add_cell $::feco(gate_master) $gate_name $x $y]
       set gated_net [new_net "$::feco(prefix)_gclk_${group}_$index"]
       [$gate findITerm GCLK] connect $gated_net
       [$leaf findITerm A] connect $gated_net
       connect [$gate findITerm GATE] [dict get $enable_nets $enable]
-      lassign [choose_parent $root gate $x $y] parent d sibling
-      connect [$gate findITerm CLK] $parent
       lappend tree_cells $gate_name
-      set top $gate_name
+      set top $gate
+      set pin CLK
     }
-    append clock_lines [format "clock %-6s leaf %d: %d registers, %s on %s (%.1f um away), siblings' registers at %.3f ns\n" \
-      $group $index [llength $pins] $top [plain [$parent getName]] [um $d] $sibling]
+    lappend branches [list $group $index $top $pin $root $x $y $pins]
     incr index
   }
 }
+legalize_new
+
+# Each branch tries the nearest tree nets in turn, with the wires estimated from placement, and
+# takes the one that lands its registers nearest the present registers' median, measured the same
+# way. The branches are hung one after the other, so that each sees the load of those before it.
+estimate_parasitics -placement
+set estimated {}
+foreach item [flow_registers $::clock(gate_masters)] {
+  lappend estimated [arrival [lindex $item 0]]
+}
+set target [median $estimated]
+set clock_lines [format "clock target %.3f ns, the present registers' median on placement wires\n" $target]
+foreach branch $branches {
+  lassign $branch group index top pin root x y pins
+  set iterm [$top findITerm $pin]
+  set best ""
+  foreach candidate [candidates $root $x $y] {
+    lassign $candidate net d
+    hang_clock $iterm $net
+    estimate_parasitics -placement
+    lassign [pins_arrival $pins] mean latest
+    unhang_clock $iterm
+    set miss [expr {abs($mean - $target)}]
+    if {$best eq "" || $miss < [lindex $best 2]} {
+      set best [list $net $d $miss $mean $latest]
+    }
+  }
+  if {$best eq ""} {
+    error "no tree net under $root has a free slot for branch $group $index"
+  }
+  lassign $best net d miss mean latest
+  hang_clock $iterm $net
+  touch $net
+  append clock_lines [format "clock %-6s leaf %d: %d registers, %s on %s (%.1f um away), registers at %.3f ns mean, %.3f ns latest (placement wires)\n" \
+    $group $index [llength $pins] [plain [$top getName]] [plain [$net getName]] [um $d] $mean $latest]
+}
 append summary $clock_lines
 
-# gate enables: a strobe taken from the tracker's pipeline may have no slot for its gates
+# gate enables with more loads than slots
 dict for {enable net} $enable_nets {
   if {[free_slots $net] < 0} {
     set pins {}

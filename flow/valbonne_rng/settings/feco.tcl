@@ -46,26 +46,25 @@ set ::feco(strobe_register,0) {u_ch0.u_tracker.close[0]}
 set ::feco(strobe_register,1) {u_ch1.u_tracker.close[0]}
 
 # register groups of the patch, each with its clock: the core tree, or a gate with its enable on
-# a unit's tree
+# the core tree, or a channel's unit clock, where the tag latch loads through its input mux
 set ::feco(groups) {
   count u_regs.time_count clk {} clk
   read u_regs.time_read_high clk_read read_timel clk
   write u_regs.time_write_high clk_write write_timeh clk
-  tag0 u_ch0.u_tracker.record_time clk_tag0 strobe0 u_clocks.u_gate_ch0.u_cell
-  tag1 u_ch1.u_tracker.record_time clk_tag1 strobe1 u_clocks.u_gate_ch1.u_cell
+  tag0 u_ch0.u_tracker.record_time clk_tag0 {} u_clocks.u_gate_ch0.u_cell
+  tag1 u_ch1.u_tracker.record_time clk_tag1 {} u_clocks.u_gate_ch1.u_cell
 }
 
-# clock cells as the tree has them: a buf_4 leaf for at most 8 registers, behind a gate for a
-# gated group
+# clock cells: a buf_4 leaf as the tree's own, behind a gate for a gated group. The new registers
+# land in free sites spread wider than a present leaf's, so a leaf takes at most 4 of them.
 set ::feco(leaf_master) sg13g2_buf_4
 set ::feco(gate_master) sg13g2_slgcp_1
-set ::feco(leaf_size) 8
+set ::feco(leaf_size) 4
 set ::feco(max_fanout) 8
 set ::feco(or_master) sg13g2_or2_2
 
-# A new branch takes a tree net whose present leaves or gates land their registers within this of
-# the registers' median, widened twice where no such net has a free slot.
-set ::feco(arrival_tolerance) 0.03
+# tree nets that each new branch tries, nearest first
+set ::feco(candidates) 6
 
 # plain flops of the patch and their scan twins
 set ::feco(scan_swap) {
