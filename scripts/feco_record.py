@@ -15,7 +15,7 @@ CLASSES = [
     ("reset buffers", lambda name, kind: name.startswith("feco_reset_")),
     ("scan enable buffers", lambda name, kind: name.startswith("feco_scan_en_")),
     ("tap buffers", lambda name, kind: name.startswith("feco_tap_")),
-    ("repair buffers and sizes, electrical", lambda name, kind: name.startswith("feco_electrical_")),
+    ("repair buffers, electrical", lambda name, kind: name.startswith("feco_electrical_")),
     ("repair buffers, setup", lambda name, kind: name.startswith("feco_setup_")),
     ("repair buffers, hold", lambda name, kind: name.startswith("feco_hold_")),
     ("antenna diodes", lambda name, kind: name.startswith("feco_antenna_")),
