@@ -84,8 +84,9 @@ feco-check-gds: $(FECO)/final.gds
 feco-released: synth metal-synth fast-synth
 	sha256sum --check runs/netlists_1.4.sha256
 
-# own checks of the level, against the metal revision's database and the base grade's outline
-OWN_FECO = --layout $(FECO) --name valbonne_rng_feco --frozen $(METAL) --floorplan $(FLOW)/floorplan.def \
+# Own checks of the level. The start is the ECO database, on which the metal revision built: the
+# ECO returns the two spares that the revision used to the ties they had there, and moves no cell.
+OWN_FECO = --layout $(FECO) --name valbonne_rng_feco --frozen $(ECO) --floorplan $(FLOW)/floorplan.def \
   --chains $(FECO)/scan_chains.txt --base $(FLOW)/final.def
 
 .PHONY: own-checks-feco own-checks-feco-bad feco-abstract-compare

@@ -44,6 +44,21 @@ valbonne_rng_fast,setup_slack_ns,0.317593
 valbonne_rng_fast,synth_cells,30650
 valbonne_rng_fast,timed_endpoints,30360
 valbonne_rng_fast,wire_length_um,2.7402e+06
+valbonne_rng_feco,bench_cycles_per_sample,3
+valbonne_rng_feco,bench_search_cycles,12417
+valbonne_rng_feco,cell_area_um2,788812
+valbonne_rng_feco,core_area_um2,3.45913e+06
+valbonne_rng_feco,die_area_um2,3.54259e+06
+valbonne_rng_feco,excepted_endpoints,10
+valbonne_rng_feco,exceptions,8
+valbonne_rng_feco,hold_slack_ns,0.059744
+valbonne_rng_feco,max_delays_ns,4
+valbonne_rng_feco,period_ns,8.51
+valbonne_rng_feco,power_mw,31.6819
+valbonne_rng_feco,setup_slack_ns,0.563267
+valbonne_rng_feco,synth_cells,31160
+valbonne_rng_feco,timed_endpoints,31256
+valbonne_rng_feco,wire_length_um,2.87873e+06
 valbonne_rng_metal,bench_cycles_per_sample,3
 valbonne_rng_metal,bench_search_cycles,12417
 valbonne_rng_metal,cell_area_um2,769485
