@@ -363,3 +363,19 @@ with ideal clocks.
      - not routed here
      - 0, in 75 min
      - fast DEF e3ac5ab7, GDS 6bdf16b2
+   * - ``feco.rst``, first stage builds of the time-tag level
+     - functional ECO stage on the metal revision, several builds
+     - -0.165 to 0.56
+     - -2.30 to 0
+     - -0.73 to 0.09
+     - 0
+     - 0
+     - register clock spread 0.33 to 1.53 ns; 0 to 896 present cells moved; each build changed the script
+   * - ``feco.rst`` (commit fe8d887)
+     - time-tag level, whole sign-off run with ``--record``, ``SIGNOFF PASS``
+     - 0.563
+     - 0
+     - 0.060
+     - 0
+     - 0
+     - 862 cells added, 0 moved, resized or removed, 274 present nets rerouted; 788,812; 31.682 mW, 43.028 mW counted
