@@ -127,3 +127,13 @@ signoff-feco: signoff-metal
 	signoff run $(SIGNOFF_FECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) feco-record-compare own-checks-feco own-checks-feco-bad
 	$(MAKE) macro-energy LEVEL=feco
+
+# the routed layout, drawn into the build, and copied into the documents by feco-picture alone
+$(FECO)/routed.png: $(FECO)/final.odb scripts/routed_picture.tcl
+	FLOW_BUILD=$(FECO) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) \
+	  scripts/routed_picture.tcl > $(FECO)/routed_picture.log 2>&1 || { tail -n 20 $(FECO)/routed_picture.log; exit 1; }
+
+.PHONY: feco-picture
+feco-picture: $(FECO)/routed.png
+	mkdir -p doc/images
+	cp $< doc/images/routed_feco.png

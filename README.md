@@ -10,49 +10,56 @@ with nine kit SRAMs, in two speed grades of the same RTL and outline. The base g
 117.5 MHz and is delivered as the frozen database on the kit as installed, the ECO database,
 which takes the later kit release, and a metal-only revision of the ECO database. The fast grade,
 `valbonne_rng_fast`, runs at 130 MHz, is built from the RTL on the later kit release, and keeps
-the base grade's outline, pins and supply straps, so the chip can take either grade.
+the base grade's outline, pins and supply straps, so the chip can take either grade. The
+time-tag level, `valbonne_rng_feco`, adds a 48-bit count of core edges, the registers `TIMEL`
+and `TIMEH` and a time tag in every epoch record to the metal revision's routed database by a
+functional ECO, with the same outline, pins, macros and grid.
 
-![Routed layout of the base grade](doc/images/routed.png) ![Routed layout of the fast grade](doc/images/routed_fast.png)
+![Routed layout of the base grade](doc/images/routed.png) ![Routed layout of the fast grade](doc/images/routed_fast.png) ![Routed layout of the time-tag level](doc/images/routed_feco.png)
 
 ## Targets and results
 
-Release 1.4 is commit `7abab86`, whose release run from a clean clone ended `SIGNOFF PASS` on
-all four levels (`runs/release.rst`). It adds the fast grade. The fast grade's figures below come
+Release 1.5 is commit `fe8d887`. It adds the time-tag level, whose figures below come from the
+whole sign-off run with `--record` of that commit, which ended `SIGNOFF PASS valbonne_rng_feco: 31
+passed` (`runs/feco.rst`, `runs/signoff.csv`), and from the own checks and the counted power on the
+same layout. The other four levels are those of release 1.4 (commit `7abab86`): their netlists
+are byte for byte those of 1.4 (`make feco-released`, in CI), and their DEFs keep the recorded
+hashes. Release 1.4 added the fast grade, whose figures below come
 from the whole sign-off run with `--record` of commit 26bc081, which ended `SIGNOFF PASS
 valbonne_rng_fast: 30 passed` (`runs/fast.rst`, `runs/signoff.csv`), and from the own checks on
 the same layout; the release run rebuilt the same DEF with the same figures. The base
 grade's netlists, DEFs and figures are those of release 1.3 (commit `6588c85`): its frozen DEF,
 rebuilt on the flow of 1.4, keeps the recorded hash a10ad13a, and its netlists are byte for byte
-those of 1.3. Releases 1.3, 1.2 (`2e53059`), 1.1 (`8f896e2`) and 1.0 (`a16ef60`) can each be
+those of 1.3. Releases 1.4, 1.3, 1.2 (`2e53059`), 1.1 (`8f896e2`) and 1.0 (`a16ef60`) can each be
 rebuilt by `make signoff` at their commit, and each is checked against the limits of its own
 commit. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV for setup, at the slow and fast
-corners for hold, on extracted parasitics; the ECO's, the metal revision's and the fast grade's
-with Metal2 to Metal5 capacitance raised by 10%. Figures marked "own" come from the project's
+corners for hold, on extracted parasitics; the ECO's, the metal revision's, the fast grade's and
+the time-tag level's with Metal2 to Metal5 capacitance raised by 10%. Figures marked "own" come from the project's
 own checks (`doc/own_checks.rst`).
 
-| Target | Limit | Frozen database | ECO database | Metal revision | Fast grade |
-|---|---|---|---|---|---|
-| Core clock `clk` | 8.51 ns (fast grade 7.69 ns), 0.26 ns setup and 50 ps hold uncertainty | setup slack 0.885 ns | setup slack 0.643 ns | setup slack 0.643 ns | setup slack 0.318 ns at 7.69 ns |
-| Power, bench workload | at most 44.0 mW (fast grade 48.5 mW), typical corner, functional mode; the same on the SRAMs counted by access | 29.680 mW; 41.0 mW counted (own) | 30.353 mW; 41.7 mW counted (own) | 30.353 mW; 41.7 mW counted (own) | 33.969 mW; 46.5 mW counted (own) |
-| Hold, both modes | 0 ns slack at slow and fast | 0.101 ns (func), 0.081 ns (shift), fast | 0.088 ns (func), 0.060 ns (shift), fast | 0.088 ns (func), 0.060 ns (shift), fast | 0.084 ns (func and shift), fast |
-| AXI clock `axi_clk` | twice the `clk` period, divided inside, synchronous | timed with `clk`, no exception | timed with `clk`, no exception | timed with `clk`, no exception | timed with `clk`, no exception |
-| Scan shift | 40 ns, 8 chains | setup 18.488 ns; every chain flushed (own) | setup 18.439 ns; every chain flushed (own) | setup 18.439 ns; every chain flushed (own) | setup 18.452 ns; every chain flushed (own) |
-| Port budgets | west 3.4 ns, east 4.3 ns, AXI 8.5 ns, scan 2.1 ns, in both grades | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner; east outputs 1.59 ns of slack |
-| Port isolation | every port behind a buffer of its own | 0 violations (own) | 0 violations (own) | 0 violations (own) | 0 violations (own) |
-| Clock insertion delay | at most 2.7 ns | 2.297 ns over every sink (own) | 2.345 ns (own) | 2.345 ns (own) | 2.328 ns (own) |
-| Clock skew | at most 0.6 ns | 0.486 ns with SRAM clock pins and every gated register (own) | 0.513 ns (own) | 0.513 ns (own) | 0.474 ns (own) |
-| Outline | 1.6:1, 52% starting utilization, die 3,530,000 to 3,555,000 um2 | 2,372.64 x 1,493.10 um die, 3,542,589 um2; 52.57% at start, 57.76% at the end | the frozen outline; 58.45% at the end | the frozen outline | the base outline, pins and TopMetal1 straps, 0 changes (own); 52.95% at start, 58.85% at the end |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no wire above Metal5, TopMetal2 empty | the same; grid unchanged (own) | the same; TopMetal1 and its vias unchanged | the same |
-| Static IR drop | at most 3% per rail | 0.097% VDD, 0.100% VSS (fed over the TopMetal1 straps) | 0.098%, 0.106% | 0.098%, 0.106% | 0.086%, 0.108% |
-| Hold buffers | under 8% of cell area | 1.53% (own) | 2.87% (own) | 2.87% (own) | 3.66% (own) |
-| Throughput | 1 sample per 3 cycles per channel | 3.000 cycles per sample, both channels | 3.000 cycles per sample | 3.000 cycles per sample | 3.000 cycles per sample |
-| Search time | at most 16,000 cycles | 12,417 cycles (longest) | 12,417 cycles | 12,417 cycles | 12,417 cycles (95.5 us) |
-| Size | about 31,000 placed cells (corrected plan 29,300 synthesized, 37,000 placed); 62,000 cells at most | 36,829 function cells and 1,064 spare cells placed; 29,986 synthesized | 38,265 function cells and 1,064 spares | the ECO's cells, 3 spares in use | 30,650 synthesized; 783,071 um2 of cells placed |
-| Spare cells | every cell within 200 um of a spare of each kind | 76 groups, 182.5 um at worst, 0 faults (own) | 182.5 um, no spare changed (own) | 182.5 um; 0 cells added, removed, resized or moved | 76 groups, 181.7 um, 0 faults (own) |
-| Banned cells of the later kit | none in the ECO database and the fast grade | 8,169 (census in `build/flow/reports/census.rpt`) | 0 (own) | 0 (own) | 0 at every stage (own) |
-| `ID` | [7:4] grade, [3:0] mask revision | 0x524E4701 (bench) | 0x524E4701 (bench) | 0x524E4702 (bench, RTL and netlist) | 0x524E4711 (bench, RTL and netlist) |
-| DRC, LVS, antennas | clean | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations |
-| Kit's extra DRC rules | clean | 0 markers, all 272 rules in tiling mode (`runs/drc_full.rst`) | 0 markers | 0 markers | 0 markers |
+| Target | Limit | Frozen database | ECO database | Metal revision | Fast grade | Time-tag level |
+|---|---|---|---|---|---|---|
+| Core clock `clk` | 8.51 ns (fast grade 7.69 ns), 0.26 ns setup and 50 ps hold uncertainty | setup slack 0.885 ns | setup slack 0.643 ns | setup slack 0.643 ns | setup slack 0.318 ns at 7.69 ns | setup slack 0.563 ns |
+| Power, bench workload | at most 44.0 mW (fast grade 48.5 mW), typical corner, functional mode; the same on the SRAMs counted by access | 29.680 mW; 41.0 mW counted (own) | 30.353 mW; 41.7 mW counted (own) | 30.353 mW; 41.7 mW counted (own) | 33.969 mW; 46.5 mW counted (own) | 31.682 mW; 43.0 mW counted (own) |
+| Hold, both modes | 0 ns slack at slow and fast | 0.101 ns (func), 0.081 ns (shift), fast | 0.088 ns (func), 0.060 ns (shift), fast | 0.088 ns (func), 0.060 ns (shift), fast | 0.084 ns (func and shift), fast | 0.075 ns (func), 0.060 ns (shift), fast |
+| AXI clock `axi_clk` | twice the `clk` period, divided inside, synchronous | timed with `clk`, no exception | timed with `clk`, no exception | timed with `clk`, no exception | timed with `clk`, no exception | timed with `clk`, no exception |
+| Scan shift | 40 ns, 8 chains | setup 18.488 ns; every chain flushed (own) | setup 18.439 ns; every chain flushed (own) | setup 18.439 ns; every chain flushed (own) | setup 18.452 ns; every chain flushed (own) | setup 18.360 ns; every chain flushed (own) |
+| Port budgets | west 3.4 ns, east 4.3 ns, AXI 8.5 ns, scan 2.1 ns, in both grades | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner; east outputs 1.59 ns of slack | met in every mode and corner |
+| Port isolation | every port behind a buffer of its own | 0 violations (own) | 0 violations (own) | 0 violations (own) | 0 violations (own) | 0 violations (own) |
+| Clock insertion delay | at most 2.7 ns | 2.297 ns over every sink (own) | 2.345 ns (own) | 2.345 ns (own) | 2.328 ns (own) | 2.416 ns (own) |
+| Clock skew | at most 0.6 ns | 0.486 ns with SRAM clock pins and every gated register (own) | 0.513 ns (own) | 0.513 ns (own) | 0.474 ns (own) | 0.581 ns (own) |
+| Outline | 1.6:1, 52% starting utilization, die 3,530,000 to 3,555,000 um2 | 2,372.64 x 1,493.10 um die, 3,542,589 um2; 52.57% at start, 57.76% at the end | the frozen outline; 58.45% at the end | the frozen outline | the base outline, pins and TopMetal1 straps, 0 changes (own); 52.95% at start, 58.85% at the end | the base outline, pins and TopMetal1 straps, 0 changes (own); 59.01% at the end |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no wire above Metal5, TopMetal2 empty | the same; grid unchanged (own) | the same; TopMetal1 and its vias unchanged | the same | the same; grid unchanged (own) |
+| Static IR drop | at most 3% per rail | 0.097% VDD, 0.100% VSS (fed over the TopMetal1 straps) | 0.098%, 0.106% | 0.098%, 0.106% | 0.086%, 0.108% | 0.100%, 0.106% |
+| Hold buffers | under 8% of cell area | 1.53% (own) | 2.87% (own) | 2.87% (own) | 3.66% (own) | 2.80% (own) |
+| Throughput | 1 sample per 3 cycles per channel | 3.000 cycles per sample, both channels | 3.000 cycles per sample | 3.000 cycles per sample | 3.000 cycles per sample | 3.000 cycles per sample |
+| Search time | at most 16,000 cycles | 12,417 cycles (longest) | 12,417 cycles | 12,417 cycles | 12,417 cycles (95.5 us) | 12,417 cycles |
+| Size | about 31,000 placed cells (corrected plan 29,300 synthesized, 37,000 placed); 62,000 cells at most | 36,829 function cells and 1,064 spare cells placed; 29,986 synthesized | 38,265 function cells and 1,064 spares | the ECO's cells, 3 spares in use | 30,650 synthesized; 783,071 um2 of cells placed | the metal revision's cells and 862 added (176 registers); 31,160 synthesized |
+| Spare cells | every cell within 200 um of a spare of each kind | 76 groups, 182.5 um at worst, 0 faults (own) | 182.5 um, no spare changed (own) | 182.5 um; 0 cells added, removed, resized or moved | 76 groups, 181.7 um, 0 faults (own) | 182.5 um; 2 spares freed, 0 changed from the ECO database (own) |
+| Banned cells of the later kit | none in the ECO database and the fast grade | 8,169 (census in `build/flow/reports/census.rpt`) | 0 (own) | 0 (own) | 0 at every stage (own) | 0 (own) |
+| `ID` | [7:4] grade, [3:0] mask revision | 0x524E4701 (bench) | 0x524E4701 (bench) | 0x524E4702 (bench, RTL and netlist) | 0x524E4711 (bench, RTL and netlist) | 0x524E4703 (bench, RTL and netlist) |
+| DRC, LVS, antennas | clean | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations |
+| Kit's extra DRC rules | clean | 0 markers, all 272 rules in tiling mode (`runs/drc_full.rst`) | 0 markers | 0 markers | 0 markers | not run yet |
 
 ## Status
 
@@ -130,7 +137,9 @@ and their bad cases, the register query of the clock stage on a tied spare clock
 the power breakdown, the SRAM access count, the outline and abstract comparisons and the
 router's marker count, equivalence of the placed scan netlist with the RTL, and the early sign-off
 of the placed design. The fast grade's flow runs through global placement too, with its
-floorplan check, the equivalence of its placed netlist and its early sign-off.
+floorplan check, the equivalence of its placed netlist and its early sign-off. The time-tag
+level's bench runs with its bad cases, and the released levels' netlists are synthesized again
+and held to release 1.4's hashes.
 
 | Target | Result |
 |---|---|
@@ -143,13 +152,16 @@ floorplan check, the equivalence of its placed netlist and its early sign-off.
 | `make fast-source`, `make fast-bench` | the 130 MHz grade's design file in `build/fast/src/`, which names the shared RTL with the grade's defines, and its bench copy, whose vectors expect `ID` 0x524E4711; its bench, and the locked bench on the grade's RTL, which must fail at the `ID` reads alone |
 | `make fast-synth`, `make fast-final`, `make fast-path-classes` | the 130 MHz grade from its RTL on the later kit into `build/fast/`, and its worst setup paths by class |
 | `make metal` | metal revision in `build/metal/`; `make metal-record` writes its record, and `make metal-record-update` copies it into `runs/` |
-| `make handoff [HANDOFF_NAME=eco\|metal\|fast]` | hand-off views in `build/handoff/NAME/`; `make views` copies the committed ones to `views/`, `make check-views` checks them |
-| `make own-checks`, `make own-checks-eco`, `make own-checks-metal`, `make own-checks-fast` | the project's own checks of each level |
+| `make handoff [HANDOFF_NAME=eco\|metal\|fast\|feco]` | hand-off views in `build/handoff/NAME/`; `make views` copies the committed ones to `views/`, `make check-views` checks them |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-metal`, `make own-checks-fast`, `make own-checks-feco` | the project's own checks of each level |
 | `make power-breakdown LEVEL=frozen\|eco\|metal`, `make power-phases` | power by unit and kind from a level's sign-off run and final netlist, beside the workload's phases |
-| `make macro-energy LEVEL=frozen\|eco\|metal\|fast` | every SRAM access of the level's workload counted on the RTL and priced at its Liberty energy, and the level's total with that count held to its power limit |
+| `make macro-energy LEVEL=frozen\|eco\|metal\|fast\|feco` | every SRAM access of the level's workload counted on the RTL and priced at its Liberty energy, and the level's total with that count held to its power limit |
 | `make drc-full` | the kit's whole DRC deck without density rules, on the frozen GDS |
 | `make drc-extra`, `make drc-extra-sram` | the kit's extra rules in tiling mode, window by window, on the frozen GDS (or the ECO's: `DRC_GDS=build/eco/final.gds DRC_DEF=build/eco/final.def DRC_EXTRA_DIR=build/eco/drc_extra`) and on the bare SRAMs |
-| `make signoff` | the four levels and their views from the RTL, each with the sign-off command, the own checks and the counted power; it compares the ECO and metal records with the committed ones and fails if it changed any file of the checkout |
+| `make feco-source`, `make feco-bench`, `make feco-synth` | the time-tag level's design file and bench copy in `build/feco/src/`, written by `tb/feco/make_bench.py` (`tb/feco/README.rst`); its bench, the locked bench on the level's RTL, which must fail at the `ID` reads and the tag bits alone, and its bad cases; its reference netlist on the later kit without banned cells |
+| `make feco` | the functional ECO on the metal revision into `build/feco/`; `make feco-record` writes its record, and `make feco-record-update` copies it into `runs/` |
+| `make feco-released` | the base, metal and fast netlists synthesized from the present RTL and held to release 1.4's hashes |
+| `make signoff` | the five levels and their views from the RTL, each with the sign-off command, the own checks and the counted power; it compares the ECO, metal and time-tag records with the committed ones and fails if it changed any file of the checkout |
 
 `build/` may be a link to a folder outside the checkout. Every stage saves its database and
 reruns only when the content of its inputs changes.
@@ -170,6 +182,6 @@ under `$PDK_ROOT`.
 - `doc/interface.rst`: ports, registers, result records and the outcome of colliding requests
 - `doc/integration.rst`: outline, pins, clock, budgets, power and views for chip integration
 - `doc/design_review.rst`: the review findings and the tests and runs that cover them
-- `doc/implementation.rst`: floorplan, pins, power grid, spare cells, clock tree, scan, the ECO, the metal revision, the fast grade and flow
+- `doc/implementation.rst`: floorplan, pins, power grid, spare cells, clock tree, scan, the ECO, the metal revision, the functional ECO, the fast grade and flow
 - `doc/own_checks.rst`: the project's own sign-off scripts
 - `runs/`: the table of runs and a record of each run that decided something
