@@ -40,13 +40,13 @@ Databases
        bench and interface changes of ``eco/metal_revision.patch`` applied to a copy
    * - functional ECO
      - the later release, as for the ECO
-     - into ``build/feco``, from the metal revision's routed database, with the RTL defines
-       ``RNG_TIME_TAG`` and ``RNG_MASK_REVISION=3``
+     - ``make feco``, into ``build/feco``, from the signed-off metal revision's routed database,
+       with the RTL defines ``RNG_TIME_TAG`` and ``RNG_MASK_REVISION=3``; views in ``views/feco``
    * - fast grade
      - the later release, as for the ECO
      - ``make fast-final``, into ``build/fast``, from the RTL with ``RNG_GRADE=1`` at 7.69 ns
 
-The three levels of the base grade are signed off against the same limits, and the fast grade
+The four levels of the base grade are signed off against the same limits, and the fast grade
 against its own, which differ in the clocks and the power limit alone. ``README.md`` gives the
 figures and the commit of each, ``runs/eco.rst`` lists every instance that the ECO added or resized, and
 ``runs/metal.rst`` the spares and nets of the metal revision.
