@@ -9,7 +9,10 @@ judge the ECO database against the frozen one: no banned cell, an unchanged powe
 macros and unresized cells in their frozen places. The metal revision is judged by the same
 scripts against the ECO database. The fast grade is judged by the first seven with its own
 constraints, by the census of banned cells, and by a comparison of its outline, pins and
-TopMetal1 straps with the base frozen DEF. Their limits are those of the specification's
+TopMetal1 straps with the base frozen DEF. The time-tag level is judged by all of them, against
+the ECO database, on which the metal revision built and whose spare ties the level's freed spares
+have again, with its own chain list (``build/feco/scan_chains.txt``, which the ECO stage writes)
+and the outline comparison with the base frozen DEF. Their limits are those of the specification's
 Targets table and of the kit update. Each script prints one line per figure, and
 ``scripts/own_checks.py`` runs them all, prints the lines together and writes them to
 ``build/own/NAME.json``.
@@ -96,8 +99,8 @@ The runner is started from the project root, with the simulator and layout comma
     python3 scripts/own_checks.py --layout build/eco --name valbonne_rng_eco --frozen build/flow \
         --floorplan build/flow/floorplan.def --chains build/flow/scan_chains.txt   # the ECO database
 
-``make own-checks``, ``make own-checks-eco``, ``make own-checks-metal`` and ``make
-own-checks-fast`` run the four databases, and the same targets with ``-bad`` the bad cases.
+``make own-checks``, ``make own-checks-eco``, ``make own-checks-metal``, ``make
+own-checks-fast`` and ``make own-checks-feco`` run the five databases, and the same targets with ``-bad`` the bad cases.
 ``--name`` names the sign-off configuration whose slow-corner extraction the clock check reads.
 For the fast grade ``--sdc constraints/fast/func.sdc`` gives the clock check its constraints,
 ``--base`` names the frozen DEF of the outline comparison, and ``--banned`` runs the census of
