@@ -37,7 +37,8 @@ $(FECO_PATCH)/feco_patch.v: $(FECO_PATCH)/patch.key | kit-update
 	  { tail -n 30 $(FECO_PATCH)/synth.log; exit 1; }
 	$(call metal_banned,$@)
 
-$(FECO_PATCH)/cells.tsv: $(FECO_PATCH)/feco_patch.v $(FECO_NETLIST) scripts/patch_cells.py
+# the reference netlist gives the registers' names, so it is synthesized first
+$(FECO_PATCH)/cells.tsv: $(FECO_PATCH)/feco_patch.v scripts/patch_cells.py feco-synth
 	python3 scripts/patch_cells.py $< $@ --reference $(FECO_NETLIST)
 
 # The ECO is a script on the routed metal revision. It starts only from the metal DEF that was
@@ -121,7 +122,8 @@ feco-record-update: feco-record
 # the level from the metal revision, its views, the sign-off command and the own checks
 .PHONY: signoff-feco
 signoff-feco: signoff-metal
-	$(MAKE) feco feco-synth feco-source feco-bench feco-check-gds feco-released
+	$(MAKE) feco-synth feco-source
+	$(MAKE) feco feco-bench feco-check-gds feco-released
 	$(MAKE) handoff check-views HANDOFF_NAME=feco
 	$(MAKE) feco-abstract-compare
 	signoff run $(SIGNOFF_FECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)

@@ -19,7 +19,7 @@ functional ECO, with the same outline, pins, macros and grid.
 
 ## Targets and results
 
-Release 1.5 is commit `fe8d887`. It adds the time-tag level, whose figures below come from the
+Release 1.5 adds the time-tag level, whose figures below come from the
 whole sign-off run with `--record` of that commit, which ended `SIGNOFF PASS valbonne_rng_feco: 31
 passed` (`runs/feco.rst`, `runs/signoff.csv`), and from the own checks and the counted power on the
 same layout. The other four levels are those of release 1.4 (commit `7abab86`): their netlists
@@ -63,15 +63,27 @@ own checks (`doc/own_checks.rst`).
 
 ## Status
 
-The four levels of release 1.4 are signed off. The release run from a clean clone of 7abab86
-(`make signoff SIGNOFF_FLAGS=--release`, 59 minutes) ended `SIGNOFF PASS valbonne_rng: 30
-passed`, `SIGNOFF PASS valbonne_rng_eco: 31 passed`, `SIGNOFF PASS valbonne_rng_metal: 31 passed`
-and `SIGNOFF PASS valbonne_rng_fast: 30 passed`, rebuilt the four DEFs of the recorded runs byte
-for byte, passed every own check, refused every bad case, held every level's counted power under
-its limit, and left the checkout unchanged. The kit's extra DRC rules gave no marker on the fast
-GDS. The DEF and GDS hashes of the release are in `runs/release_1.4.sha256`.
+The five levels of release 1.5 are signed off: each ended `SIGNOFF PASS` in a whole sign-off
+run, the time-tag level's with `--record` at fe8d887 and the other four at their release
+commits. The release run of 1.5 from a clean clone is recorded in `runs/release.rst`.
 
-Since 1.3 (`runs/fast.rst`, findings DR-23 to DR-27 in `doc/design_review.rst`):
+Since 1.4 (`runs/feco.rst`, findings DR-28 to DR-32 in `doc/design_review.rst`):
+
+- The define `RNG_TIME_TAG` adds the 48-bit count of core edges, `TIMEL` (0x0044) and `TIMEH`
+  (0x0048) with a read latch and a separate write register, and T of the strobe's cycle in bits
+  55:40 of record words 0 to 2, one latch a channel, with `ID` 0x524E4703. Left undefined, as for
+  every released level, the RTL gives the netlists of 1.4 byte for byte.
+- The level's bench is a copy of the locked bench made by `tb/feco/make_bench.py`. It counts core
+  edges itself and checks every tag and every time read against its count, and its tracking run
+  places loads below the carries into T[16], T[32] and T[48], reads across them, strobes at and
+  before a loading edge and reads and writes taken together. The locked bench on the level's RTL
+  fails at the `ID` reads and the tag bits alone, and two bad RTL cases fail the copy.
+- `make feco` adds the logic to the metal revision's routed database without moving, resizing or
+  removing a present cell: 862 cells, new clock leaves and gates on tree nets above the leaves,
+  new flops in the nearest chain segments with the chains kept within one flop, and 274 present
+  nets rerouted. The two spares that the metal revision used are freed.
+
+Release 1.4 (commit `7abab86`) added the fast grade. Since 1.3 (`runs/fast.rst`, findings DR-23 to DR-27 in `doc/design_review.rst`):
 
 - `ID` is built from the defines `RNG_GRADE` (default 0) and `RNG_MASK_REVISION` (default 1). The
   metal revision's patch sets the mask revision at the define's default line, and the fast
@@ -94,6 +106,16 @@ Since 1.3 (`runs/fast.rst`, findings DR-23 to DR-27 in `doc/design_review.rst`):
 
 Open:
 
+- The time-tag level keeps little margin on two targets: 0.581 ns of clock skew against 0.6 ns,
+  and 43.0 mW of power with the SRAMs counted against 44.0 mW. Its tag latches load through input
+  multiplexers on ungated leaves, since no tree net of the channel clocks had gated leaves near
+  the register median for a gate to match.
+- Balancing the chains within one flop sends some of the level's new flops to far chains: the
+  longest link is 926 um away from its flop.
+- The locked bench stops after 20 failures, so on the level's RTL six of its eight runs show that
+  it fails at the `ID` reads and tag bits alone only up to their first ten or so records.
+- Sign-off's RTL check on the level leaves two compare points (`u_ch0.u_nco.fraction[24]` and
+  `[27]`) to random cycles.
 - Sign-off prices the SRAMs by their enable pins' duty cycles taken as independent, which
   understates them: 4.9 mW for the nine SRAMs of 1.3 where counting every access gives 16.2 mW,
   and 5.4 mW against 17.9 mW in the fast grade. Every level is under its limit on the counted
