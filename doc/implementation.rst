@@ -575,14 +575,16 @@ register by register, and become scan flops. The stage then:
    cells alone with every present cell and net ``dont_touch``, and routes only the new and changed
    nets incrementally, with a second round of repair on the extracted wires.
 
-Clock. Each register group gets buf_4 leaves of at most 8 registers, clustered by place: the
-count on the core tree, the read latch and write register behind an slgcp gate each on the core
-tree, and each channel's tag latch behind gates on that channel's unit clock. A leaf or gate hangs
-on a tree net above the leaves with a free slot, never on a present leaf, chosen by the net's
-arrival plus what a leaf (or a gate and its leaf) adds below a tree net today, so that the
-registers land at the present registers' median. Nets whose latest sink is already within 0.12 ns
-of the present latest are passed over, because the new branch's wire delays their sinks too. The
-choice is corrected on placed wires and once more on extracted ones.
+Clock. Each register group gets buf_4 leaves of at most 4 registers, clustered by place, since
+free sites spread the new registers wider than a present leaf's. The count hangs on the core
+tree, and the read latch and write register each behind an slgcp gate on the core tree. The tag
+latches load through their input multiplexers on leaves of their channel's unit clock, because no
+tree net under ``u_gate_ch0`` or ``u_gate_ch1`` has gates below it whose registers arrive near the
+median, so a new gate could not be matched there. A leaf or gate hangs on a tree net above the
+leaves with a free slot, never on a present leaf. Each branch tries the 6 nearest such nets in
+turn, with the wires estimated from placement, and takes the one that puts its registers nearest
+the present registers' median, measured the same way. The branches are hung one after the other,
+so that each sees the load of those before it.
 
 Scan. The chains are followed from each scan input through buffers, inverter pairs and lockup
 latches. Each new flop goes to the chain whose nearest link between two ``clk`` registers passes
