@@ -330,10 +330,11 @@ them. Tests named ``test_*`` are the reference model's tests in ``model/tests``,
        a latch bank behind a new gate on a leaf would arrive about 0.26 to 0.33 ns later than its
        leaf, beyond the 0.6 ns skew to the SRAM clock pins.
      - high
-     - The ECO adds its own buf_4 leaves, and slgcp gates for the gated groups, on tree nets above
-       the leaves, each net chosen by its arrival so that the branch's registers land at the
-       present registers' median. The choice is corrected on placed and then on extracted wires.
-       No present leaf takes a load.
+     - The ECO adds its own buf_4 leaves of at most 4 registers, with slgcp gates for the read
+       latch and write register, on tree nets above the leaves. Each branch takes the nearest net
+       that, measured on placement wires, lands its registers nearest the present registers'
+       median. No present leaf takes a load. The tag latches use enable flops on leaves of the
+       channel clocks, where no gate could be matched.
      - own check ``clock`` (insertion and skew over every sink) on the level, sign-off's fanout,
        slew and ``frozen`` (``clock_tree``) checks, and the clock lines of
        ``runs/feco_changes.txt``
