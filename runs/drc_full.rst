@@ -266,7 +266,24 @@ The merged report holds no marker, and the windows' own markers all lie within 0
 window's outline, from the cut. The base grade's three GDS files of release 1.4 have the DEFs of
 release 1.3, on which the extra rules gave no marker above, and were not run again.
 
-Not run on releases 1.3 and 1.4: ``make drc-full`` (whose ordinary rules are those of sign-off's
+Extra rules on the time-tag level of release 1.5
+------------------------------------------------
+
+The time-tag level's GDS (DEF sha256 611181aa1ffda01d, GDS sha256 8ebb719b16aac1ee) was streamed
+by the build of the recorded run in ``runs/feco.rst`` and run with the settings above and
+``DRC_EXTRA_JOBS=6`` from 21:50 to 23:06 on 2026-12-22, beside the release runs::
+
+   build/feco/final.gds: 2372.64 x 1493.10 um, 6 x 4 windows of 395.44 x 373.28 um with a 50.0 um border, 272 rules
+   6 windows at a time, 1 threads each, tiles of 700.0 um with a 30.0 um border, bound 10800 s
+   valbonne_rng_r2c4              10042366 shapes  exit   0  wall    1747 s  cpu    1742 s  peak    3935 MB
+   every window ran all 272 rules in tiling mode
+   wall 4549 s, processor 23486 s, largest window peak 3935 MB, peak of the running windows together 14952 MB
+   DRC markers 0 in 1 reports
+   47835 markers in 24 window reports, the farthest 0.515 um from its window's outline
+
+The 862 added cells and the rerouted nets add no marker.
+
+Not run on releases 1.3, 1.4 and 1.5: ``make drc-full`` (whose ordinary rules are those of sign-off's
 DRC check, 0 markers on each level) and the density rules. Sign-off's own DRC run gave 0 markers
 on each level of both releases.
 

@@ -59,7 +59,7 @@ own checks (`doc/own_checks.rst`).
 | Banned cells of the later kit | none in the ECO database and the fast grade | 8,169 (census in `build/flow/reports/census.rpt`) | 0 (own) | 0 (own) | 0 at every stage (own) | 0 (own) |
 | `ID` | [7:4] grade, [3:0] mask revision | 0x524E4701 (bench) | 0x524E4701 (bench) | 0x524E4702 (bench, RTL and netlist) | 0x524E4711 (bench, RTL and netlist) | 0x524E4703 (bench, RTL and netlist) |
 | DRC, LVS, antennas | clean | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations |
-| Kit's extra DRC rules | clean | 0 markers, all 272 rules in tiling mode (`runs/drc_full.rst`) | 0 markers | 0 markers | 0 markers | not run yet |
+| Kit's extra DRC rules | clean | 0 markers, all 272 rules in tiling mode (`runs/drc_full.rst`) | 0 markers | 0 markers | 0 markers | 0 markers |
 
 ## Status
 
