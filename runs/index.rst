@@ -379,3 +379,19 @@ with ideal clocks.
      - 0
      - 0
      - 862 cells added, 0 moved, resized or removed, 274 present nets rerouted; 788,812; 31.682 mW, 43.028 mW counted
+   * - ``release.rst``, release 1.5 (commit 349ad0c)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, five ``SIGNOFF PASS``
+     - 0.885 frozen, 0.643 ECO and metal, 0.318 fast, 0.563 time-tag
+     - 0
+     - 0.081 frozen, 0.060 ECO and metal, 0.084 fast, 0.060 time-tag
+     - 0
+     - 0
+     - the DEFs of the recorded runs, GDS hashes in ``release_1.5.sha256``; checkout unchanged
+   * - ``drc_full.rst``, extra rules on the time-tag level
+     - kit's extra rules in tiling mode on the time-tag level's GDS of release 1.5
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - 0, in 76 min
+     - DEF 611181aa, GDS 8ebb719b

@@ -1,6 +1,111 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 349ad0c. It adds the time-tag level ``valbonne_rng_feco``, a functional ECO
+on the metal revision's routed database (``runs/feco.rst``), beside the four levels of release
+1.4, whose netlists and DEFs do not change. A clean clone of it, with an empty home folder, ran::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+which built the four levels of 1.4 as before, then synthesized the time-tag level's reference
+netlist, wrote its design file and bench copy, ran its bench and bad cases, ran the ECO stage on
+the metal DEF, synthesized the base, metal and fast netlists again and held them to release 1.4's
+hashes, wrote and checked the level's views and its abstract, and ran the sign-off command with
+the release bars, the record comparison, the own checks and the counted power of the level. It
+took 84 minutes on 15 cores (22:34 to 23:59 on 2026-12-22), beside the extra DRC rules on the
+level's GDS and a run of the level's steps alone, and ended with exit code 0:
+
+::
+
+   SIGNOFF PASS valbonne_rng: 30 passed; not applicable: lock, frozen, levels, faults
+   OWN counted_power_mw 41.028 limit 44.0 PASS sign-off 29.680 mW, SRAMs 4.861 mW by sign-off and 16.208 mW counted
+   SIGNOFF PASS valbonne_rng_eco: 31 passed; not applicable: lock, levels, faults
+   OWN counted_power_mw 41.699 limit 44.0 PASS sign-off 30.353 mW, SRAMs 4.862 mW by sign-off and 16.208 mW counted
+   SIGNOFF PASS valbonne_rng_metal: 31 passed; not applicable: lock, levels, faults
+   OWN counted_power_mw 41.699 limit 44.0 PASS sign-off 30.353 mW, SRAMs 4.862 mW by sign-off and 16.208 mW counted
+   SIGNOFF PASS valbonne_rng_fast: 30 passed; not applicable: lock, frozen, levels, faults
+   OWN counted_power_mw 46.525 limit 48.5 PASS sign-off 33.969 mW, SRAMs 5.380 mW by sign-off and 17.936 mW counted
+   build/synth/valbonne_rng.v: OK
+   build/metal/synth/valbonne_rng.v: OK
+   build/fast/synth/valbonne_rng.v: OK
+   OWN abstract_changes 0 limit 0 PASS
+   SIGNOFF PASS valbonne_rng_feco: 31 passed; not applicable: lock, levels, faults
+   OWN counted_power_mw 43.028 limit 44.0 PASS sign-off 31.682 mW, SRAMs 4.862 mW by sign-off and 16.208 mW counted
+   make signoff left the checkout as it found it
+
+``git status`` in the clone was empty afterwards. Each ``report.json`` has ``"release": true``
+and an empty ``not_run`` list. The lock check has nothing to compare in a clone outside the
+project's work area; it passed in the recorded run of the time-tag level (``runs/feco.rst``). The
+five runs compared their figures with ``runs/signoff.csv`` and the committed views with the
+rebuilt ones, and the ECO, metal and time-tag records matched the build. Every own check passed
+(77 lines) and every bad case was refused (66 ``OWN bad`` lines, besides the banned-cell
+netlist, the ``ID`` reads of the metal and fast copies and the time-tag level's bench cases). The
+five DEFs are byte for byte those of the recorded runs, and the four GDS files of 1.4 keep their
+hashes (``runs/release_1.5.sha256``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO
+     - Metal revision
+     - Fast grade
+     - Time-tag level
+   * - Clock (ns)
+     - 8.51
+     - 8.51
+     - 8.51
+     - 7.69
+     - 8.51
+   * - Power, bench workload (mW); with the SRAMs counted (own)
+     - 29.680; 41.028
+     - 30.353; 41.699
+     - 30.353; 41.699
+     - 33.969; 46.525
+     - 31.682; 43.028
+   * - Setup WNS, slow (ns)
+     - 0.8853
+     - 0.6433
+     - 0.6433
+     - 0.3176
+     - 0.5633
+   * - Hold WNS, fast, func / shift (ns)
+     - 0.1012 / 0.0805
+     - 0.0881 / 0.0596
+     - 0.0881 / 0.0596
+     - 0.0843 / 0.0843
+     - 0.0751 / 0.0597
+   * - Shift setup WNS, slow (ns)
+     - 18.488
+     - 18.439
+     - 18.439
+     - 18.452
+     - 18.360
+   * - Static IR drop, VDD / VSS
+     - 0.097% / 0.100%
+     - 0.098% / 0.106%
+     - 0.098% / 0.106%
+     - 0.086% / 0.108%
+     - 0.100% / 0.106%
+   * - DEF sha256
+     - a10ad13a
+     - 42996f67
+     - 3bec7c92
+     - e3ac5ab7
+     - 611181aa
+
+The first release run of 1.5, from a clean clone of fe8d887 (21:23 to 22:28), passed the four
+levels of 1.4 and stopped at the time-tag level: ``make feco`` needed the level's reference
+netlist, whose register names the patch takes, before the target that synthesizes it had run
+(``No rule to make target 'build/feco/synth/valbonne_rng.v'``). The patch's cell list now waits
+for that synthesis, and the level's steps alone, run again in the same clone at 349ad0c, ended
+``SIGNOFF PASS valbonne_rng_feco: 31 passed`` with the records matching, before the whole run
+above.
+
 Release 1.4
 -----------
 

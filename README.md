@@ -19,7 +19,7 @@ functional ECO, with the same outline, pins, macros and grid.
 
 ## Targets and results
 
-Release 1.5 adds the time-tag level, whose figures below come from the
+Release 1.5 is commit `349ad0c`. It adds the time-tag level, whose figures below come from the
 whole sign-off run with `--record` of that commit, which ended `SIGNOFF PASS valbonne_rng_feco: 31
 passed` (`runs/feco.rst`, `runs/signoff.csv`), and from the own checks and the counted power on the
 same layout. The other four levels are those of release 1.4 (commit `7abab86`): their netlists
@@ -63,9 +63,16 @@ own checks (`doc/own_checks.rst`).
 
 ## Status
 
-The five levels of release 1.5 are signed off: each ended `SIGNOFF PASS` in a whole sign-off
-run, the time-tag level's with `--record` at fe8d887 and the other four at their release
-commits. The release run of 1.5 from a clean clone is recorded in `runs/release.rst`.
+The five levels of release 1.5 are signed off. The release run from a clean clone of 349ad0c
+(`make signoff SIGNOFF_FLAGS=--release`, 84 minutes) ended `SIGNOFF PASS valbonne_rng: 30
+passed`, `SIGNOFF PASS valbonne_rng_eco: 31 passed`, `SIGNOFF PASS valbonne_rng_metal: 31
+passed`, `SIGNOFF PASS valbonne_rng_fast: 30 passed` and `SIGNOFF PASS valbonne_rng_feco: 31
+passed`, rebuilt the five DEFs of the recorded runs byte for byte, held the released netlists to
+those of 1.4, matched the three ECO records, passed every own check, refused every bad case, held
+every level's counted power under its limit, and left the checkout unchanged
+(`runs/release.rst`, hashes in `runs/release_1.5.sha256`). The kit's extra DRC rules gave no
+marker on the time-tag level's GDS (`runs/drc_full.rst`). A first release run, of fe8d887,
+stopped at the time-tag level on a missing make dependency, mended in 349ad0c.
 
 Since 1.4 (`runs/feco.rst`, findings DR-28 to DR-32 in `doc/design_review.rst`):
 
