@@ -106,6 +106,8 @@ for that synthesis, and the level's steps alone, run again in the same clone at 
 ``SIGNOFF PASS valbonne_rng_feco: 31 passed`` with the records matching, before the whole run
 above.
 
+The commits after 349ad0c change documents and run records alone.
+
 Release 1.4
 -----------
 
