@@ -184,7 +184,12 @@ Port budgets
      - 8.5 ns
      - 8.5 ns
      - ``axi_clk``
-   * - ``rst_n``, ``axi_rst_n``, ``scan_*``, ``test_mode``
+   * - ``rst_n``, ``axi_rst_n``
+     - func
+     - at most 4.0 ns from the pin to the synchronizer's first stage, no hold check
+     - none
+     - none
+   * - ``scan_*``, ``test_mode``
      - func
      - 2.1 ns
      - 2.1 ns
@@ -203,8 +208,12 @@ the fast grade is taken, and only the block's share inside it shrinks with the p
 Resets, test mode and scan
 --------------------------
 
-``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are asynchronous at the
-pin, asserted at once and released through two-flop synchronizers on ``clk``. Their behaviour
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each reset passes through a
+two-flop synchronizer on ``clk``, which takes both its assertion and its release, so ``clk`` must
+run while a reset is low. A reset acts when it is low at one rising edge of ``clk`` or more.
+Counting from e1, the first rising edge at which the reset is low, ``axi_rst_n`` holds the AXI
+domain in reset from e2, and ``rst_n`` drops the AXI READY outputs from e2 and holds the core
+units in reset from e6. Until then the outputs keep their state. The behaviour of each reset
 alone and together is in :doc:`interface`. ``test_mode`` high bypasses the synchronizers, holds
 the AXI clock divider open and makes every register run on ``clk``. The chip must hold
 ``test_mode`` and ``scan_en`` low in functional operation.

@@ -180,8 +180,9 @@ Registers
 ---------
 
 Registers are 32 bits at word-aligned byte addresses in a 16-bit space. AxPROT is ignored. A
-write whose WSTRB is not 4'hF gets SLVERR and changes nothing. Addresses not listed read 0 with
-OKAY and ignore writes with OKAY. Write-only registers read 0.
+write whose WSTRB is not 4'hF gets SLVERR and changes nothing, at every address. Addresses not
+listed read 0 with OKAY and ignore writes with OKAY. Write-only registers read 0. A write to a
+read-only register gets OKAY and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +210,8 @@ OKAY and ignore writes with OKAY. Write-only registers read 0.
      - ``STATUS``
      - RO
      - 0
-     - [2:0] channel 0 state, [6:4] channel 1 state, [8] search busy, [9] result FIFO full
+     - [2:0] channel 0 state, [6:4] channel 1 state, [8] search busy, [9] result FIFO full, 32
+       words present
    * - 0x000C
      - ``FLAGS``
      - RW1C
@@ -298,13 +300,13 @@ Channel state
      - waiting for the epoch strobe that opens the window
      - yes
    * - 3
-     - folding, from the window's first sample to edge 8 after its last
+     - folding, from the strobe that opens the window to edge 8 after its last sample
      - yes
    * - 4
      - queued for search or under search
      - yes
    * - 5
-     - lags pending, until the next epoch strobe
+     - lags pending, until the epoch sample
      - yes
    * - 6
      - tracking
@@ -321,7 +323,8 @@ Register rules
   gets SLVERR and neither channel is armed. A write with both bits clear does nothing and gets
   OKAY. An accepted ARM latches ``WINDOW``, clears the channel's record flags and loop state and
   starts the clear. Software waits for state 2 before the strobe that should open the window.
-* ``WINDOW`` accepts 1 to 2^22. Any other value gets SLVERR and leaves the register unchanged.
+* ``WINDOW`` accepts 1 to 2^22. Any other written word, also one with bits above 22 set, gets
+  SLVERR and leaves the register unchanged.
 * ``FLAGS`` bits are set by their events and cleared by writing 1. Writing 0 leaves a bit
   unchanged.
 * ``TWIDDLE`` writes get SLVERR and change nothing while ``STATUS[8]`` is set, that is, while a
@@ -330,6 +333,37 @@ Register rules
 * ``NOMINALC`` is used at every sample, ``CTRL[4]`` at every tracked sample, and ``LOOP`` and
   ``PTHRESH`` at every epoch. Clearing a channel's enable makes it ignore samples but keeps its
   work.
+* A ``CTRL`` or ``NOMINALC`` write applies to every sample captured from the second edge after
+  its taking edge. A sample captured at the taking edge or the next may see either value. If
+  ``CTRL[4]`` is written within 100 cycles after a strobe of a tracking channel, that epoch's D
+  may use either code's gain.
+* A ``LOOP`` or ``PTHRESH`` write taken within 100 cycles after a strobe of a tracking channel
+  applies to that epoch or to the next, each of K1, K2 and ``PTHRESH`` on its own.
+* A read taken at an edge returns the value before that edge. Events change the registers at
+  these edges:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 45 55
+
+     * - Event
+       - Register changes at
+     * - sample dropped (``OVERRUNC`` count)
+       - the edge after the capture of the dropped sample
+     * - sample dropped or step clamped (``FLAGS`` CLAMPC and OVERRUNC)
+       - the second edge after the capture of the sample
+     * - low prompt or record dropped (``FLAGS`` LOWPROMPTC, ``FLAGS[6]``, ``RECLOST``)
+       - the 70th edge after the capture of the strobe that ends the epoch, or earlier
+     * - ``STATUS`` state 1, for 320 cycles
+       - the edge after the ARM's taking edge
+     * - ``STATUS`` state 3
+       - the edge after the strobe that opens the window
+     * - ``STATUS`` state 4
+       - edge 8 after the window's last sample
+     * - ``STATUS`` state 5
+       - the second edge after the sixth search result enters the FIFO
+     * - ``STATUS`` state 6
+       - the edge after the epoch sample
 
 AXI transfers
 ~~~~~~~~~~~~~
@@ -463,9 +497,10 @@ Epoch record
      - NCO fraction F at the epoch sample
 
 The counters and the fraction are those at the epoch sample before its step, which is also the
-NCO state in the strobe's cycle. The clamp and overrun bits cover every event of the channel
-from its last accepted ARM to the strobe. The time tag is present on ``valbonne_rng_feco`` alone,
-and its bits read 0 on every other level.
+NCO state in the strobe's cycle. The clamp and overrun bits cover every event from the last
+accepted ARM to the sample before the strobe. The strobe's own sample counts in the next
+record. The time tag is present on ``valbonne_rng_feco`` alone, and its bits read 0 on every
+other level.
 
 Requests on one resource
 ------------------------
@@ -483,7 +518,10 @@ Requests on one resource
      - SLVERR, no channel is armed and nothing changes, also when the other named channel is
        free.
    * - ARM of a tracking channel
-     - Accepted. Tracking stops, the loop correction returns to 0 and the channel clears.
+     - Accepted. Tracking stops, the loop correction returns to 0 and the channel clears. A
+       strobe captured up to the ARM's taking edge ends its epoch, and that record is sent, or
+       dropped for room, as usual. A strobe captured after the taking edge finds the channel
+       clearing.
    * - Epoch strobe while a channel clears
      - Ignored by that channel. The window opens at the first strobe in state 2.
    * - Epoch strobe in the cycle in which the sixth search result of a channel enters the FIFO
@@ -541,9 +579,13 @@ Resets at the ports
    * - Event
      - Seen at the ports
    * - ``rst_n`` low, core domain alone
-     - AWREADY, WREADY and ARREADY fall at the next ``axi_clk`` edge and stay low until the core
-       domain is released. A transfer accepted but not answered is answered with SLVERR, read
-       data 0, and BVALID or RVALID then waits for its ready as usual. ``res_valid`` is low
+     - With e1 the first rising edge of ``clk`` at which ``rst_n`` is low, AWREADY, WREADY and
+       ARREADY fall at the first ``axi_clk`` edge after e2, which is e3 or e4, and a handshake at
+       that edge is still taken. They stay low until the core domain is released. A transfer
+       accepted but not answered is answered with SLVERR, read data 0, and BVALID or RVALID then
+       waits for its ready as usual. A write counts as accepted from its first handshake, of AW
+       or W. One that the core reset meets before both are taken gets SLVERR once the other
+       arrives after the release, and changes nothing. ``res_valid`` is low
        throughout, and words in the FIFO are lost. ``axi_clk`` and ``axi_phase`` keep running.
    * - after ``rst_n`` rises
      - Every register reads its reset value, both channels are in state 0, and the FIFO is

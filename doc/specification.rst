@@ -697,7 +697,8 @@ none, the next valid sample, the NCO update becomes
     n_k' = (n_k + c + d_k) mod L_k,
 
 with step_s clamped as usual before the phi term is added. The carry c is 0, 1 or 2. The epoch
-sample is neither folded nor correlated. The channel then tracks.
+sample is neither folded nor correlated. The channel then tracks. A strobe captured while the
+channel waits for its epoch sample is ignored.
 
 The lags measure the received code against the NCO's own running phase, because every sample
 was folded at the NCO's bins. The correction is therefore added to the running NCO. Loading the
@@ -833,8 +834,10 @@ over the whole +/-1/2 chip and from the first epoch of tracking, within the roun
 step of the error leaves Sa unchanged, and only a change of amplitude settles, by a quarter of
 the remaining step at each epoch. In an epoch of finite length the slope of E - L follows the
 one-chip correlation of that epoch's chips rather than R1. In noise-free epochs of 20,000
-samples at 0.077 chip per sample, D stays within 1.5% of epsilon plus 0.002 chip for T4B, and
-within 4% plus 0.002 chip for T2B.
+samples at 0.077 chip per sample, D stays within 3% of epsilon plus 0.002 chip for T4B, and
+within 7% plus 0.002 chip for T2B, because the chip-transition density of the 1,532 chips that
+such an epoch spans departs from its mean by up to 2.5% for T4B and 6.3% for T2B, depending on
+where in the code period the epoch starts.
 
 Loop filter
 ~~~~~~~~~~~
@@ -865,7 +868,7 @@ Each tracking epoch forms one record of five words with E, P, L, the counters an
 at the epoch sample (the phase before its step), D, a sequence number and flags, and on the
 level with time tags the time of its strobe. The flags
 carry the low-prompt result of this epoch and the channel's own clamp and overrun sticky bits,
-which an accepted ARM clears and which hold every event before the strobe. The sequence number
+which an accepted ARM clears and which hold every event up to the sample before the strobe. The sequence number
 counts the records formed since tracking started, modulo 256, from 0, dropped records
 included. The word formats are given in :doc:`interface`.
 
