@@ -158,15 +158,19 @@ module rng_tracker #(
       clamp_sticky <= !arm && (clamp_sticky || clamp_set);
       overrun_sticky <= !arm && (overrun_sticky || overrun_set);
       // flags of the samples before the strobe, and the number of the record
+      // A strobe in the cycle after the epoch sample, where restart_mark clears the count, ends
+      // the first epoch: it is numbered 0 and the count goes on from 1.
       if (epoch) begin
         record_clamp <= clamp_sticky || clamp_set;
         record_overrun <= overrun_sticky || overrun_set;
-        record_sequence <= sequence_number;
+        record_sequence <= restart_mark ? 8'd0 : sequence_number;
       end
-      if (arm || restart_mark)
+      if (arm)
         sequence_number <= '0;
       else if (epoch)
-        sequence_number <= sequence_number + 8'd1;
+        sequence_number <= (restart_mark ? 8'd0 : sequence_number) + 8'd1;
+      else if (restart_mark)
+        sequence_number <= '0;
       if (loop_done)
         rec_req <= 1'b1;
       else if (rec_grant || rec_drop)

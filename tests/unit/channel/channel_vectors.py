@@ -200,6 +200,42 @@ def track_scenario(seed, code, nominal, pthresh, lead, corner, lags, arm_delay):
     return scenario
 
 
+def late_epoch_scenario(seed):
+    """The applying strobe without a sample, the epoch sample 150 cycles later, and the next
+    strobe at the edge after it, which ends an empty first epoch; then strobes 250 to 400
+    cycles apart with samples every 3 to 8 cycles, each epoch ending with a record that the
+    sequence numbers 0, 1, 2, ... must follow.
+    """
+    scenario = Scenario({"nominal": 0x0F00_0000, "window": 300, "k1": 9000, "k2": 700, "pthresh": 0, "code": 0}, seed)
+    rng = scenario.random
+    channel = scenario.channel
+    scenario.idle(10)
+    scenario.step(arm=True)
+    scenario.idle(400)
+    gaps = [rng.choice([1, 2, 3, 3, 3, 4, 5]) for _ in range(403)]
+    scenario.samples(gaps, lambda: rng.randint(-512, 511), 0, epoch_first=True)
+    while scenario.cycle < scenario.queues[-1] + 5:
+        scenario.step()
+    scenario.deliver([12, 30, 70, 101, 140, 177], SEARCH_CYCLES)
+    scenario.idle(SEARCH_CYCLES + 20)
+    assert channel.state == 5
+    scenario.step(epoch=True)
+    scenario.idle(150)
+    scenario.step(True, scenario.received(180, 0.2))
+    scenario.step(epoch=True)
+    for length in [300, 250, 400, 320, 280, 260]:
+        start = scenario.cycle
+        while scenario.cycle - start < length:
+            for _ in range(rng.randint(2, 7)):
+                scenario.step()
+            scenario.step(True, scenario.received(180, 0.2))
+        scenario.step(epoch=True)
+    scenario.idle(SEARCH_CYCLES)
+    assert [record.sequence for record in channel.records] == list(range(len(channel.records)))
+    assert len(channel.records) == 7
+    return scenario
+
+
 def write(scenario, folder, name):
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / f"{name}_stimulus.memh", "w") as out:
@@ -238,6 +274,7 @@ def main():
     write(fold_scenario(arguments.seed), folder, "fold")
     write(track_scenario(arguments.seed, 0, 0x0F00_0000, 0, 0.3, "saturate", [10, 40, 77, 100, 150, 183], 1), folder, "track_t4b")
     write(track_scenario(arguments.seed + 1, 1, 0xF000_0000, 40, -0.3, "empty", [7, 2, 87, 119, 0, 100], 30), folder, "track_t2b")
+    write(late_epoch_scenario(arguments.seed + 2), folder, "late_epoch")
 
 
 if __name__ == "__main__":
