@@ -156,22 +156,31 @@ release until the first write response, 34 samples, and the check fails.
 Clock tree
 ----------
 
-The layout is read with the functional constraints at the slow corner, with 5% OCV derates and
-propagated clocks. The arrival at each sink is taken midway between its early and late arrival,
-as the port budgets take it. The sinks are the clock pins of every flop, lockup latch and SRAM
-port that a clock reaches, 13 SRAM clock pins among them. Clock gates are not sinks. A latch is
-measured from the falling edge, at which it opens. ``clk`` and ``axi_clk`` are measured from the
-``clk`` port, and ``axi_clk`` therefore includes its divider gate.
+The layout is read with the functional constraints at the slow corner, with their 5% OCV derates
+and propagated clocks, so every arrival has an early and a late value. The sinks are the clock
+pins of every flop, lockup latch and SRAM port that a clock reaches, 13 SRAM clock pins among
+them. Clock gates are not sinks. A latch is measured from the falling edge, at which it opens.
+``clk`` and ``axi_clk`` are measured from the ``clk`` port, and ``axi_clk`` therefore includes its
+divider gate.
 
-* ``clock_insertion_ns`` is the latest arrival at any sink.
-* ``clock_skew_ns`` is the largest spread between the earliest and the latest sink of one clock.
+* ``clock_insertion_ns`` is the latest late arrival at any sink.
+* ``clock_skew_ns`` is the largest skew between two sinks of one clock: the late arrival at one
+  less the early arrival at the other, less the pessimism of their common path. That pessimism
+  is the late less the early arrival at the last tree pin that both paths pass, the output of the
+  buffer or gate whose net the two branches leave by different loads. Where one sink takes the
+  rise and the other the fall, the smaller of the two edges' pessimism is taken.
 
-The SRAM clock pins run about 0.3 ns early by design, so they are often the earliest sinks, and
-the skew includes that offset. The sign-off command reports the mean arrival over registers
-alone, which the script prints as ``register mean`` for comparison. Before routing, the wires
-are estimated from placement. A routed layout is extracted with the flow's rules, unless the
-sign-off run has left a slow-corner SPEF newer than the layout, which is then read instead,
-because sign-off extracts that corner with maximum wire values.
+The script walks from every sink up the clock nets to the port, through the one input of each
+buffer, inverter or gate that the clock reaches, and fails on a net with more than one driver or
+a cell that the clock reaches on more than one input. The worst pair is found at the pin where
+their branches part, from the latest late and the earliest early arrival below each branch, and
+the log names both sinks, the common pin and its pessimism. The SRAM clock pins run ahead of the
+registers by design, so the earliest sink is usually an SRAM. The log also gives the mean
+arrival over registers alone, midway between early and late, as the sign-off command reports
+it, and the SRAMs' lead on it. Before routing, the wires are estimated from placement. A routed
+layout is extracted with the flow's rules, unless the sign-off run has left a slow-corner SPEF
+newer than the layout, which is then read instead, because sign-off extracts that corner with
+maximum wire values.
 
 The case ``tests/cases/clock_loaded_leaf.tcl`` adds 5 pF of wire to the clock net of the
 spectrum bank ``u_search.u_spec_b1``. That pin then arrives after every other sink, and the
