@@ -247,28 +247,63 @@ foreach load $sram_loads {
 detailed_placement
 estimate_parasitics -placement
 
-# delay each branch at its start until the SRAM leads its neighbours by the lead wanted
+# Each branch is delayed at its start until the SRAM leads both its neighbours and the mean of all
+# registers by no more than the lead wanted. Registers around the spectrum banks run early, and a
+# lead on them alone left those SRAMs the earliest sinks by 0.1 ns. The branches are delayed again
+# after setup repair, which moves the registers around them.
 set most [expr {$::clock(sram_lead) + $::clock(sram_lead_tolerance)}]
+set branch_first {}
 foreach branch $branches {
-  lassign $branch inst pins first neighbours number
-  for {set added 0} {$added < $::clock(delay_limit)} {incr added} {
-    if {[lindex [flow_sram_lead $pins $neighbours] 0] <= $most} {
-      break
-    }
-    set load_pin [$first findITerm A]
-    lassign [flow_centre $first] x y
-    insert_buffer -buffer_cell $::clock(delay_buffer) -load_pins [list [flow_pin_name $load_pin]] \
-      -location [list [um $x] [um $y]] -buffer_name sram_clk_${number}_delay -net_name sram_clk_${number}_delay
-    foreach iterm [[$load_pin getNet] getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set first [$iterm getInst]
+  dict set branch_first [lindex $branch 4] [lindex $branch 2]
+}
+
+proc register_mean {registers} {
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [flow_late_arrival [lindex $register 0]]}]
+  }
+  return [expr {$sum / [llength $registers]}]
+}
+
+proc delay_branches {branches registers most} {
+  set mean [register_mean $registers]
+  foreach branch $branches {
+    lassign $branch inst pins - neighbours number
+    set first [dict get $::branch_first $number]
+    for {set added 0} {$added < $::clock(delay_limit)} {incr added} {
+      lassign [flow_sram_lead $pins $neighbours] lead sram_arrival
+      if {$lead <= $most && $mean - $sram_arrival <= $most} {
+        break
       }
+      set load_pin [$first findITerm A]
+      set above [$load_pin getNet]
+      set kept [list [$above isDoNotTouch] [$first isDoNotTouch]]
+      $above setDoNotTouch 0
+      $first setDoNotTouch 0
+      lassign [flow_centre $first] x y
+      insert_buffer -buffer_cell $::clock(delay_buffer) -load_pins [list [flow_pin_name $load_pin]] \
+        -location [list [um $x] [um $y]] -buffer_name sram_clk_${number}_delay -net_name sram_clk_${number}_delay
+      $above setDoNotTouch [lindex $kept 0]
+      $first setDoNotTouch [lindex $kept 1]
+      foreach iterm [[$load_pin getNet] getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set first [$iterm getInst]
+        }
+      }
+      $first setDoNotTouch 1
+      [[$first findITerm X] getNet] setDoNotTouch 1
+      lappend ::branch_cells $first
+      lappend ::branch_nets [[$first findITerm X] getNet]
+      estimate_parasitics -placement
     }
-    lappend branch_cells $first
-    lappend branch_nets [[$first findITerm X] getNet]
-    estimate_parasitics -placement
+    dict set ::branch_first $number $first
+    lassign [flow_sram_lead $pins $neighbours] lead sram_arrival
+    puts [format "sram branch %d, %s: %d delays added, lead %.3f ns on its neighbours and %.3f ns on the register mean of %.3f ns" \
+      $number [$inst getName] $added $lead [expr {$mean - $sram_arrival}] $mean]
   }
 }
+
+delay_branches $branches $registers $most
 detailed_placement
 foreach cell $branch_cells {
   $cell setDoNotTouch 1
@@ -289,6 +324,9 @@ set summary [flow_timing_line tree $::clock(corners)]
 
 # repair behind the tree, hold cells counted by name
 repair_timing -setup
+delay_branches $branches $registers $most
+detailed_placement
+estimate_parasitics -placement
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1

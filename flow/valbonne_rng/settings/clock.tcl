@@ -30,10 +30,10 @@ set ::clock(branch_spacing) 400.0
 set ::clock(leaf_gap) 6.0
 set ::clock(delay_buffer) sg13g2_buf_2
 set ::clock(delay_limit) 12
-# Routed and extracted at the slow corner, the leads come out 0.05 to 0.18 ns above their
-# placement estimates (0.46 ns for a target of 0.3 ns), so the target is set lower, to keep the
-# routed leads near the 0.3 ns of the hold budget and the earliest SRAM pin within the skew limit.
-set ::clock(sram_lead) 0.15
+# Routed and extracted at the slow corner, the leads come out about 0.1 ns above their placement
+# estimates, so the target is set low, to keep the routed leads near 0.15 ns and the earliest SRAM
+# pin within the skew limit once OCV is counted on the branches.
+set ::clock(sram_lead) 0.05
 set ::clock(sram_lead_tolerance) 0.05
 set ::clock(neighbour_radius) 150.0
 
