@@ -53,7 +53,7 @@ $(FLOW)/$(1).odb: $(FLOW)/$(1).key | $(3)
 	$$(FLOW_ENV) $$(PNR) $(BLOCK)/$(4).tcl > $(FLOW)/$(1).log 2>&1 || { tail -n 30 $(FLOW)/$(1).log; exit 1; }
 endef
 
-$(eval $(call stage,1_floorplan,$(NETLIST) $(SDC) $(COMMON) $(BLOCK)/floorplan.tcl $(BLOCK)/settings/floorplan.tcl \
+$(eval $(call stage,1_floorplan,$(NETLIST) $(SDC) $(COMMON) $(BLOCK)/floorplan.tcl $(BLOCK)/settings/floorplan.tcl $(BLOCK)/pins.lef \
   $(call level_settings,kit floorplan) $(LEVEL_FILES),,floorplan))
 $(eval $(call stage,2_scan,$(FLOW)/1_floorplan.key $(BLOCK)/scan.tcl $(BLOCK)/settings/scan.tcl \
   $(call level_settings,scan),$(FLOW)/1_floorplan.odb,scan))

@@ -8,7 +8,7 @@ FAST_SDC = constraints/fast/func.sdc
 FAST_KIT_FILES = $(addprefix $(KIT_UPDATE)/,sg13g2_tech.lef sg13g2_stdcell.lef setRC.tcl rcx_patterns.rules \
   $(KIT_CORNERS:%=sg13g2_stdcell_%.lib))
 FAST_VARS = FLOW=$(FAST) NETLIST=$(FAST_NETLIST) SDC=$(FAST_SDC) LEVEL_SETTINGS=$(FAST_SETTINGS) \
-  LEVEL_FILES="$(FAST_KIT_FILES) views/frozen/valbonne_rng.lef"
+  LEVEL_FILES="$(FAST_KIT_FILES)"
 SIGNOFF_FAST_CONFIG = signoff/valbonne_rng_fast.toml
 
 .PHONY: fast-synth fast-floorplan fast-place fast-clock fast-route fast-final fast-ci-place fast-path-classes fast-early fast-check-floorplan \

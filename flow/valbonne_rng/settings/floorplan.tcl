@@ -33,6 +33,10 @@ set ::floorplan(west_pins_shared) {dm_epoch}
 set ::floorplan(east_pins) {res_* axi_phase axi_rst_n s_axi_*}
 set ::floorplan(south_pins) {rst_n scan_en test_mode scan_in* scan_out*}
 set ::floorplan(clock_pin) clk
+# The pin placer and the scan stitch follow the netlist, so a new netlist would move pins that the
+# chip's floorplan holds. Every signal pin therefore stands where the hand-off abstract of release
+# 1.5 has it, in both grades.
+set ::floorplan(pin_abstract) flow/valbonne_rng/pins.lef
 
 # constants
 set ::floorplan(tie_masters) sg13g2_tie*
