@@ -110,6 +110,10 @@ def main():
     for kind, name, master, x, y, detail in rows:
         if kind == "reverted":
             out.append(f"  {name:<24} {detail}")
+    out += ["", "present loads moved behind a new tap buffer, where their net had no free slot"]
+    for kind, name, master, x, y, detail in rows:
+        if kind == "behind_tap":
+            out.append(f"  {name:<48} {detail}")
     out += ["", "present nets rerouted, with their pin count"]
     for kind, name, master, x, y, detail in rows:
         if kind == "rerouted":

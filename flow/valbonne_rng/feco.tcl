@@ -234,8 +234,10 @@ foreach {cell pin now before} $::feco(revert) {
   connect $iterm [find_net $before]
   lappend reverted "$cell/$pin $now -> $before"
 }
-set tie [find_net $::feco(freed_tie)]
-foreach cell $::feco(freed) {
+set freed {}
+foreach {cell tie_name} $::feco(freed) {
+  lappend freed $cell
+  set tie [find_net $tie_name]
   set inst [find_inst $cell]
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
@@ -387,17 +389,21 @@ proc even_root {net} {
 for {set bit 0} {$bit < 16} {incr bit} {
   set store_bit [expr {$::feco(store_low_bit) + $bit}]
   set root ""
+  set slot_flops {}
   for {set slot 0} {$slot < $::feco(store_slots)} {incr slot} {
     set flop [register "$::feco(store_register)\[$slot\]\[$store_bit\]"]
+    lappend slot_flops [$flop getName]
     set this [even_root [pin_net $flop D]]
     if {$root ne "" && $this ne $root} {
       error "store bit $store_bit has two roots, [plain [$root getName]] and [plain [$this getName]]"
     }
     set root $this
   }
+  # the root feeds the buffers to the slots, and repair may have put a slot's own D pin on it
   set loads [input_pins $root]
   foreach iterm $loads {
-    if {![regexp {^sg13g2_(buf|inv)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+    set on_slot [expr {[[$iterm getInst] getName] in $slot_flops && [[$iterm getMTerm] getName] eq "D"}]
+    if {!$on_slot && ![regexp {^sg13g2_(buf|inv)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
       error "store bit $store_bit root [plain [$root getName]] feeds [plain [[$iterm getInst] getName]], not only buffers"
     }
   }
@@ -591,6 +597,34 @@ proc hang {loads tree kind master {min_levels 0}} {
   foreach slot $slots {
     incr total [lindex $slot 1]
   }
+  # A tree without a free slot gives up the present load nearest the new ones, which then goes
+  # behind the new buffers with them.
+  if {$total == 0} {
+    lassign [mean_place $loads] x y
+    set best ""
+    foreach net $tree {
+      foreach iterm [input_pins $net] {
+        if {[is_buffer [$iterm getInst]] && [[[$iterm getInst] findITerm X] getNet] in $tree} {
+          continue
+        }
+        lassign [centre [$iterm getInst]] load_x load_y
+        set d [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$best eq "" || $d < [lindex $best 2]} {
+          set best [list $iterm $net $d]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "the $kind tree of [llength $tree] nets has no load to give up for [llength $pending] new ones"
+    }
+    lassign $best iterm net
+    touch $net
+    $iterm disconnect
+    lappend pending [list $iterm {*}[centre [$iterm getInst]]]
+    lappend ::given_up "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] from [plain [$net getName]]"
+    set slots [list [list $net 1]]
+    set total 1
+  }
   set buffers {}
   set level 0
   while {[llength $pending] > $total || $level < $min_levels} {
@@ -650,6 +684,7 @@ proc hang {loads tree kind master {min_levels 0}} {
 # inputs that took a register's output where its net had no slot left move to the nearest net of
 # the same buffer tree with a free slot, or behind a new buffer
 set taps {}
+set given_up {}
 dict for {port net} $fed {
   if {[free_slots $net] >= 0} {
     continue
@@ -855,7 +890,10 @@ legalize_new
 
 # Each branch tries the nearest tree nets in turn, with the wires estimated from placement, and
 # takes the one that lands its registers nearest the present registers' median, measured the same
-# way. The branches are hung one after the other, so that each sees the load of those before it.
+# way, counting as a miss too the delay that the branch's load adds to the present loads of the
+# net. A far net or a high one can land the registers on the median and still slow the leaves
+# already on it, which set the skew. The branches are hung one after the other, so that each sees
+# the load of those before it.
 estimate_parasitics -placement
 set estimated {}
 foreach item [flow_registers $::clock(gate_masters)] {
@@ -863,29 +901,41 @@ foreach item [flow_registers $::clock(gate_masters)] {
 }
 set target [median $estimated]
 set clock_lines [format "clock target %.3f ns, the present registers' median on placement wires\n" $target]
+proc loads_arrival {net {left_out ""}} {
+  set latest 0.0
+  foreach iterm [input_pins $net] {
+    if {$iterm ne $left_out} {
+      set latest [expr {max($latest, [arrival $iterm])}]
+    }
+  }
+  return $latest
+}
 foreach branch $branches {
   lassign $branch group index top pin root x y pins
   set iterm [$top findITerm $pin]
   set best ""
   foreach candidate [candidates $root $x $y] {
     lassign $candidate net d
+    set before [loads_arrival $net]
     hang_clock $iterm $net
     estimate_parasitics -placement
     lassign [pins_arrival $pins] mean latest
+    set slowed [expr {max(0.0, [loads_arrival $net $iterm] - $before)}]
     unhang_clock $iterm
-    set miss [expr {abs($mean - $target)}]
+    estimate_parasitics -placement
+    set miss [expr {abs($mean - $target) + $slowed}]
     if {$best eq "" || $miss < [lindex $best 2]} {
-      set best [list $net $d $miss $mean $latest]
+      set best [list $net $d $miss $mean $latest $slowed]
     }
   }
   if {$best eq ""} {
     error "no tree net under $root has a free slot for branch $group $index"
   }
-  lassign $best net d miss mean latest
+  lassign $best net d miss mean latest slowed
   hang_clock $iterm $net
   touch $net
-  append clock_lines [format "clock %-6s leaf %d: %d registers, %s on %s (%.1f um away), registers at %.3f ns mean, %.3f ns latest (placement wires)\n" \
-    $group $index [llength $pins] [plain [$top getName]] [plain [$net getName]] [um $d] $mean $latest]
+  append clock_lines [format "clock %-6s leaf %d: %d registers, %s on %s (%.1f um away), registers at %.3f ns mean, %.3f ns latest, present loads %.3f ns later (placement wires)\n" \
+    $group $index [llength $pins] [plain [$top getName]] [plain [$net getName]] [um $d] $mean $latest $slowed]
 }
 append summary $clock_lines
 
@@ -1347,13 +1397,16 @@ foreach name $moved {
     [format "from %.3f %.3f" [um $start_x] [um $start_y]]] \t]
 }
 foreach cell $::feco(metal_spares) {
-  set state [expr {[lsearch -exact $::feco(freed) $cell] >= 0 ? "freed" : "spare tie, serving spare inputs only"}]
+  set state [expr {[lsearch -exact $freed $cell] >= 0 ? "freed" : "spare tie, serving spare inputs only"}]
   set inst [find_inst $cell]
   lassign [$inst getLocation] x y
   puts $output [join [list spare $cell [[$inst getMaster] getName] [format %.3f [um $x]] [format %.3f [um $y]] $state] \t]
 }
 foreach line $reverted {
   puts $output [join [list reverted [lindex $line 0] - - - [lrange $line 1 end]] \t]
+}
+foreach line $given_up {
+  puts $output [join [list behind_tap [lindex $line 0] - - - [lrange $line 1 end]] \t]
 }
 foreach name [lsort [dict keys $ever_touched]] {
   set net [$block findNet [escaped $name]]
@@ -1372,7 +1425,8 @@ dict for {name inst} $added {
 }
 append summary "cells added [dict size $added], tree cells [llength $tree_cells], reset buffers [llength $reset_buffers], scan enable buffers [llength $scan_en_buffers], tap buffers [llength $taps]\n"
 append summary "present cells moved to make room [llength $moved]\n"
-append summary "metal revision taken back: [join $reverted {; }]; freed $::feco(freed)\n"
+append summary "metal revision taken back: [join $reverted {; }]; freed $freed\n"
+append summary "present loads behind new tap buffers [llength $given_up]: [join $given_up {; }]\n"
 set rerouted 0
 set routed_new 0
 dict for {name flag} $ever_touched {

@@ -1,13 +1,13 @@
-# The metal revision's change is taken back: its two spare gates return to their ties, and the
-# read mux of ID bits 0 and 1 takes its released nets again. The patch then gives ID bits 0 and 1.
-# Each entry: cell, pin, net the metal revision gave it, net it goes back to.
+# The metal revision's change is taken back: its two spare gates return to the ties they had, and
+# the read muxes of ID bits 0 and 1 take their released nets again. The patch then gives ID bits 0
+# and 1. Each entry: cell, pin, net the metal revision gave it, net it goes back to.
 set ::feco(revert) {
-  _29182_ A1 metal_id_revision_value _06527_
-  _29149_ A spare_34_high _06484_
+  _29051_ A1 metal_id_revision_value _06387_
+  _29015_ B1 spare_34_low0 _06351_
 }
-set ::feco(freed) {spare_34_inv2 spare_34_nand2}
-set ::feco(freed_tie) spare_34_high
-set ::feco(metal_spares) {spare_34_inv2 spare_34_nand2 spare_34_tie_high}
+# freed spares, each with the tie that its inputs go back to
+set ::feco(freed) {spare_34_inv2 spare_34_high spare_34_nor2 spare_34_low0}
+set ::feco(metal_spares) {spare_34_inv2 spare_34_nor2 spare_34_tie_low0}
 
 # patch inputs on register outputs, as patch port and register
 set ::feco(register_ports) {
@@ -64,7 +64,7 @@ set ::feco(max_fanout) 8
 set ::feco(or_master) sg13g2_or2_2
 
 # tree nets that each new branch tries, nearest first
-set ::feco(candidates) 6
+set ::feco(candidates) 10
 
 # plain flops of the patch and their scan twins
 set ::feco(scan_swap) {
