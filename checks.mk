@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 ci: model-tests unit-tests search-idle-bad channel-reset-bad vectors-check bench-bad fast-bench feco-bench kit-update-bad check-views-bad \
   function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad \
   drc-extra-bad power-breakdown-bad macro-energy-bad outline-compare-bad abstract-compare-bad router-report-bad equivalence-placed early \
-  fast-ci-place fast-check-floorplan fast-equivalence-placed fast-early feco-released
+  fast-ci-place fast-check-floorplan fast-equivalence-placed fast-early
 
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model/tests

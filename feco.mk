@@ -79,8 +79,9 @@ $(FECO)/reports/shift_summary.rpt: $(FECO)/final.odb $(BLOCK)/timing_shift.tcl $
 feco-check-gds: $(FECO)/final.gds
 	python3 scripts/check_gds.py --inputs $(FECO)/gds_inputs.txt --def $(FECO)/final.def --gds $(FECO)/final.gds
 
-# The released levels' netlists stay those of release 1.4, since the time tag is left out of their
-# RTL by default. The hashes in runs/netlists_1.4.sha256 were taken from a build of release 1.4.
+# Release 1.5's check that the time tag left the other levels' netlists at those of release 1.4
+# (runs/netlists_1.4.sha256). It passes at commit 9807412 and is outside the build and CI, since
+# the record's sequence number mended in the shared RTL changed every netlist.
 .PHONY: feco-released
 feco-released: synth metal-synth fast-synth
 	sha256sum --check runs/netlists_1.4.sha256
@@ -123,7 +124,7 @@ feco-record-update: feco-record
 .PHONY: signoff-feco
 signoff-feco: signoff-metal
 	$(MAKE) feco-synth feco-source
-	$(MAKE) feco feco-bench feco-check-gds feco-released
+	$(MAKE) feco feco-bench feco-check-gds
 	$(MAKE) handoff check-views HANDOFF_NAME=feco
 	$(MAKE) feco-abstract-compare
 	signoff run $(SIGNOFF_FECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
