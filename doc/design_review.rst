@@ -96,7 +96,8 @@ them. Tests named ``test_*`` are the reference model's tests in ``model/tests``,
        buffers alone would take 3% to 6.9% of the cell area.
      - high
      - Put the slot, bank and address muxes between the registers and the pins, clock the
-       macros about 0.3 ns early, and let the flow repair the rest.
+       macros about 0.1 ns early, within the skew limit with OCV, and let the flow repair the
+       rest.
      - hold at the fast and slow corners in the sign-off timing check of every run from the
        first clock tree on, and the hold-buffer area against the 8% limit in the clock-tree run
        records

@@ -405,40 +405,29 @@ behind it late. Each macro then has a chain of ``sg13g2_buf_16`` about 400 um ap
 or south from the tap and then along its channel, beside any macro in the way. The chain ends in a
 leaf buffer 6 um beyond the keep-out of the pin edge, in front of the clock pins. The stage then
 measures the late clock arrival at the slow corner of the SRAM and of the registers within 150 um
-of that leaf, and puts ``sg13g2_buf_2`` cells at the start of the branch until the SRAM leads them
-by at most 0.35 ns. The aim is a lead of 0.3 ns (design review DR-9), which widens the hold margin
-at the SRAM inputs, and a branch that is already slower than that gets no delay cells.
+of that leaf, and puts ``sg13g2_buf_2`` cells at the start of the branch until the SRAM leads both
+them and the mean of all registers by at most 0.10 ns on placement wires (0.15 ns in the fast
+grade). The registers around the spectrum banks run early, and a lead on them alone left those
+SRAMs the earliest sinks. The branches are delayed again after setup repair, which moves the
+registers. Routed and extracted, the leads come out about 0.1 ns larger, near 0.1 ns on the
+register mean (``runs/clock_ocv.rst``), which leaves the skew with OCV within its limit and
+still widens the hold margin at the SRAM inputs (design review DR-9).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, slow corner, late arrival with 5% derate
+   * - Figure, slow corner, frozen database, flow extraction
      - Limit
-     - After the tree and repair
-     - Final database, extracted
-   * - Register clock arrival
-     -
-     - 2.08 to 2.27 ns
-     - 2.08 to 2.26 ns
-   * - Register spread
+     - Value
+   * - Clock skew with OCV, every sink
      - 0.6 ns
-     - 0.19 ns
-     - 0.19 ns
-   * - SRAM clock arrival
-     -
-     - 1.84 to 2.05 ns
-     - 1.73 to 1.86 ns
-   * - SRAM lead over the registers around it
-     - about 0.3 ns
-     - 0.12 to 0.35 ns
-     - 0.31 to 0.46 ns
-   * - Insertion delay, every sink
+     - 0.427 ns
+   * - Insertion delay, latest late arrival
      - 2.7 ns
-     - 2.27 ns
-     - 2.26 ns
-
-The spectrum B banks lead by least before routing, because their branches pass the twiddle table
-on the way north and the registers around them are the earliest of the search engine.
+     - 2.318 ns
+   * - SRAM clock pins ahead of the register mean
+     -
+     - 0.092 ns
 
 Behind the tree the constraints are read again with ``::clock_tree_built`` set, so that the port
 budgets count from the mean clock arrival at the registers. Setup and then hold are repaired at
@@ -535,11 +524,11 @@ cell differs from the start in master, place or orientation, fill included. It n
 removes, moves or resizes a cell, and the tree is left as it is. The change raises the revision
 field of ``ID``: bit 1 of the read value is ORed with the address-0 decode, and bit 0's read mux
 loses that decode to a spare tie (``runs/metal.rst``). Synthesis decides how the decode is built,
-so its net, cell and polarity are settings (``settings/metal.tcl``). In release 1.3 the decode
-is a NOR2 that is high at address 0, so bit 1 takes a spare NOR2 and inverter, and the
-AND-OR-invert of bit 0 that takes the decode at its OR input takes the group's low tie. Release
-1.2's netlist had a NAND2 that is low at address 0, a spare inverter and NAND2, and a NAND4
-input tied high. A rewired net
+so its net, cell and polarity are settings (``settings/metal.tcl``). The present netlist builds
+the decode as a NOR2B that is high at address 0, so bit 1 takes a spare NOR2 and inverter, and
+the AND-OR-invert of bit 0 that takes the decode at its OR input takes the group's low tie. A
+decode that is low at address 0 takes a spare inverter and NAND2, and its NAND input the high
+tie. A rewired net
 that breaks the antenna rule takes a spare diode of the same group. The stage writes the spares
 used to ``build/metal/spares_used.txt``, for the own spare check, and every spare and net it
 touched to ``build/metal/metal_changes.tsv``, from which ``make metal-record`` writes
@@ -560,8 +549,8 @@ is synthesized alone on the later kit without the banned cells (``constraints/fe
 take the names that the level's reference netlist gives them, so that equivalence matches them
 register by register, and become scan flops. The stage then:
 
-1. takes the metal revision back: the two spare gates return to their tie and the read mux pins
-   they fed take their released nets again, so ``ID`` bits 0 and 1 come from the patch,
+1. takes the metal revision back: the two spare gates return to their own ties and the read mux
+   pins they fed take their released nets again, so ``ID`` bits 0 and 1 come from the patch,
 2. joins the patch inputs to register outputs of the database, and ORs its terms in beside the
    read data register's input and beside the root of the buffers that carry each FIFO write bit
    to the 31 store slots, where the present value is 0 for the new addresses and record words,
@@ -581,10 +570,12 @@ tree, and the read latch and write register each behind an slgcp gate on the cor
 latches load through their input multiplexers on leaves of their channel's unit clock, because no
 tree net under ``u_gate_ch0`` or ``u_gate_ch1`` has gates below it whose registers arrive near the
 median, so a new gate could not be matched there. A leaf or gate hangs on a tree net above the
-leaves with a free slot, never on a present leaf. Each branch tries the 6 nearest such nets in
-turn, with the wires estimated from placement, and takes the one that puts its registers nearest
-the present registers' median, measured the same way. The branches are hung one after the other,
-so that each sees the load of those before it.
+leaves with a free slot, never on a present leaf. Each branch tries the 10 nearest such nets in
+turn, with the wires estimated from placement, and takes the one with the smallest miss: the
+distance of its registers' mean arrival from the present registers' median, measured the same
+way, plus the delay that its load adds to the present loads of the net. The branches are hung one
+after the other, so that each sees the load of those before it. A register net without a free slot
+gives up its present load nearest the new ones, which goes behind the new tap buffer with them.
 
 Scan. The chains are followed from each scan input through buffers, inverter pairs and lockup
 latches. Each new flop goes to the chain whose nearest link between two ``clk`` registers passes
@@ -624,18 +615,18 @@ changes.
 Macro places, the power grid, placement, the clock tree with its SRAM leads, repair and the
 spare grid are those of the base grade, because the first placement at 7.69 ns met the period
 with them (``runs/fast.rst``). The pin placer and the scan stitch would have placed 243 pins
-elsewhere, because they follow the netlist, so the grade takes the pins from the base abstract
-instead, and the stitch leaves the scan ports where they are. The SRAM grids follow the macros'
+elsewhere, because they follow the netlist, so both grades take the pins from
+``flow/valbonne_rng/pins.lef``, the signal pins of release 1.5's frozen abstract, and the stitch
+leaves the scan ports where they are. The SRAM grids follow the macros'
 places, which are unchanged, so the grade's TopMetal1 straps, the core's Metal5 pattern and the
 pins equal those of the base frozen DEF (own check ``outline``). The grade's stages key on its
-settings folder, its kit files and the base abstract as well, and the base stages do not read
-them, so the frozen DEF keeps its recorded hash.
+settings folder and its kit files as well, and the base stages do not read them.
 
-The grade's tree is built by the base clock settings on its own placement: the trunk from the
+The grade's tree is built by the base clock settings on its own placement, with a larger SRAM lead
+(``settings/clock.tcl`` of the grade), because the fold reads set its period: the trunk from the
 south-west pin, the SRAM branches with their leads and the leaf clusters of eight. Routed and
-extracted at the slow corner it reaches every sink, gated registers and SRAM clock pins included,
-within 2.33 ns, with a spread of 0.47 ns, and the SRAMs lead the registers around them by 0.25 to
-0.36 ns (0.09 ns for the twiddle table). Hold buffers take 3.66% of the cell area, against 1.53%
+extracted with the flow's rules it reaches every sink within 2.317 ns late, with 0.445 ns of skew
+with OCV (``runs/clock_ocv.rst``). Hold buffers take 4.29% of the cell area, against 1.78%
 in the frozen database, because the later kit has no delay gates and its buffers are of drive 2
 and more.
 

@@ -142,11 +142,11 @@ Clock
 -----
 
 ``clk`` enters at the south-west corner. The block's tree, built from that pin, reaches every
-register at a mean of about 2.05 ns at the slow corner, and its SRAMs about 0.35 ns earlier on
+register at a mean of about 2.1 ns at the slow corner, and its SRAMs about 0.1 ns earlier on
 purpose. The chip's tree must arrive at ``clk`` with that insertion delay in mind. The port
 budgets below are taken against the block's own clock arrival at the registers on each port,
-which is what the sign-off command times. The insertion delay and skew of each database,
-SRAM clock pins included, are given in ``README.md``.
+which is what the sign-off command times. The insertion delay and skew of each database, with
+OCV and SRAM clock pins included, are given in ``README.md``.
 
 ``axi_clk`` is made inside the block from ``clk``. ``axi_phase`` tells the chip which core edge
 starts an AXI cycle, as :doc:`interface` describes.
@@ -154,7 +154,7 @@ starts an AXI cycle, as :doc:`interface` describes.
 The base grade runs ``clk`` at 117.5 MHz (8.51 ns) and ``axi_clk`` at 58.75 MHz. The fast grade
 runs ``clk`` at 130 MHz (7.69 ns) and ``axi_clk`` at 65 MHz, with the same uncertainty, the same
 scan shift clock and the same insertion-delay and skew limits. The fast grade's tree reaches its
-port registers at a mean of about 2.22 ns at the slow corner, with its SRAMs about 0.3 ns earlier.
+port registers at a mean of about 2.12 ns at the slow corner, with its SRAMs about 0.1 to 0.2 ns earlier.
 The views of each grade carry its own clock.
 
 Port budgets

@@ -360,7 +360,9 @@ Results
 The figures below were measured on ``final.v`` and ``final.def`` of both databases of release
 1.1 (``make own-checks own-checks-bad`` and ``make own-checks-eco own-checks-eco-bad`` after the
 recorded sign-off runs of ``runs/ports.rst``), with the sign-off command's slow-corner parasitics,
-and on the bad cases of ``tests/cases``.
+and on the bad cases of ``tests/cases``. The two clock rows are measured with OCV on the frozen and
+ECO databases of commit bd39e0f, on the slow-corner parasitics of their recorded sign-off runs
+(``runs/clock_ocv.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -378,13 +380,13 @@ and on the bad cases of ``tests/cases``.
      - 0
      - 34
    * - ``clock_insertion_ns``
-     - 2.125
-     - 2.173
-     - 3.076
+     - 2.425
+     - 2.507
+     - 3.474
    * - ``clock_skew_ns``
-     - 0.444
-     - 0.465
-     - 1.396
+     - 0.471
+     - 0.521
+     - 1.583
    * - ``hold_area_pct``
      - 1.44
      - 3.02
@@ -414,8 +416,8 @@ and on the bad cases of ``tests/cases``.
      - 0
      - 1
 
-In the frozen database the SRAM clock pins arrive 0.227 ns ahead of the register mean of
-2.021 ns, and the earliest sink is the spectrum bank ``u_search.u_spec_a0``.
+In the frozen database of commit bd39e0f the SRAM clock pins arrive 0.127 ns ahead of the
+register mean of 2.178 ns.
 
 Not checked
 -----------

@@ -1165,8 +1165,9 @@ Clock structure
 The clock enters at the south-west corner. Root buffers, the divider gate and the unit gates
 sit in the south strip, and the trunk runs east along the strip and north through the middle,
 with placed strong buffers and double-width, double-spacing wires. The SRAM clock pins are
-clocked about 0.3 ns ahead of the registers around them, within the skew limit, which widens
-both the hold margin at the SRAM inputs and the read-capture margin.
+clocked about 0.1 ns ahead of the registers around them and of the mean of all registers (about
+0.2 ns in the fast grade), which widens both the hold margin at the SRAM inputs and the
+read-capture margin while the skew with OCV stays within its limit.
 
 Sizes and margins
 -----------------
@@ -1217,17 +1218,21 @@ Clock insertion budget
 The farthest sinks, at the north end of the east strip, are a core width plus a core height from
 the clock pin, 2,375 + 1,485 = 3,860 um of wire. Of the 2.7 ns insertion limit, 0.9 ns is
 allotted to the gates and the local tree below the trunk, which leaves 1.8 ns for the trunk, or
-at most 0.47 ns per mm, the reason for the strong buffers and the double-width wires. Of the
-0.6 ns skew limit, the SRAM clocks take 0.3 ns by running early, which leaves 0.3 ns between
-the earliest and latest register.
+at most 0.47 ns per mm, the reason for the strong buffers and the double-width wires. Skew is
+counted with OCV, as the late arrival at one sink less the early arrival at another, less the
+pessimism of their common path. Below the trunk's tap, the last pin that distant sinks share,
+about 1.5 ns of tree to the latest register and 1.0 ns to an SRAM cost 0.12 ns of 5% derate. Of
+the 0.6 ns skew limit, the register spread takes 0.25 ns and OCV 0.15 ns, which leaves 0.2 ns for
+the SRAM lead and for the later capacitance and added leaves of the ECO levels, so the SRAMs run
+about 0.1 ns early and no earlier than the earliest registers.
 
 Hold budget
 ~~~~~~~~~~~
 
 A register beside an SRAM pin launches data 0.33 ns (slow) and 0.15 ns (fast) after its clock,
 against hold times of up to 1.04 ns and 0.41 ns and a hold uncertainty of 0.05 ns, a deficit of
-up to 0.76 ns (slow) and 0.31 ns (fast) on about 570 pins. Clocking the macros 0.3 ns early
-reduces it to 0.46 ns and 0.01 ns, and the selection muxes in every path add their own delay
+up to 0.76 ns (slow) and 0.31 ns (fast) on about 570 pins. Clocking the macros 0.1 ns early
+reduces it to 0.66 ns and 0.21 ns, and the selection muxes in every path add their own delay
 before the flow repairs the rest. The 8% limit on hold buffers is 46,400 um2 at 0.58 mm2 of
 cells, room for 5,100 drive-2 buffers (9.07 um2), or 9 per SRAM pin. The frozen design repairs hold
 with the installed kit's delay gates. The later kit release bans them, and its ECO replaces them
@@ -1236,10 +1241,11 @@ with buffers of the allowed sizes within the same 8%.
 Read-capture margin
 ~~~~~~~~~~~~~~~~~~~
 
-Fold read data arrive 6.56 ns after the macro clock. With the macro clocked 0.3 ns ahead of the
-capture register and 0.26 ns of setup uncertainty, 8.51 + 0.3 - 0.26 - 6.56 = 1.99 ns remain for
-the wire from the DOUT pin and the register's setup time, and 2.13 ns and 3.42 ns for the
-spectrum and twiddle macros. The capture registers are therefore placed beside the pins.
+Fold read data arrive 6.56 ns after the macro clock. With the macro clocked 0.1 ns ahead of the
+capture register and 0.26 ns of setup uncertainty, 8.51 + 0.1 - 0.26 - 6.56 = 1.79 ns remain for
+the wire from the DOUT pin and the register's setup time, and 1.93 ns and 3.22 ns for the
+spectrum and twiddle macros. At 7.69 ns the fast grade keeps 7.69 + 0.2 - 0.26 - 6.56 = 1.07 ns
+for the fold reads. The capture registers are therefore placed beside the pins.
 
 Size
 ~~~~

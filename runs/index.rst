@@ -395,3 +395,11 @@ with ideal clocks.
      - not routed here
      - 0, in 76 min
      - DEF 611181aa, GDS 8ebb719b
+   * - ``clock_ocv.rst`` (commit bd39e0f)
+     - the five levels laid out from the mended RTL, each a whole sign-off run with ``--record``, five ``SIGNOFF PASS``; own clock skew with OCV
+     - 0.916 frozen, 0.627 ECO and metal, 0.236 fast, 0.546 time-tag
+     - 0
+     - 0.085 frozen, 0.084 ECO and metal, 0.069 fast, 0.042 time-tag
+     - 0
+     - 0
+     - skew 0.471, 0.521, 0.521, 0.502 and 0.639 ns (time-tag level missed, in ``tb/pending``); 871 cells added by the functional ECO

@@ -19,76 +19,71 @@ functional ECO, with the same outline, pins, macros and grid.
 
 ## Targets and results
 
-Release 1.5 is commit `349ad0c`. It adds the time-tag level, whose figures below come from the
-whole sign-off run with `--record` of that commit, which ended `SIGNOFF PASS valbonne_rng_feco: 31
-passed` (`runs/feco.rst`, `runs/signoff.csv`), and from the own checks and the counted power on the
-same layout. The other four levels are those of release 1.4 (commit `7abab86`): their netlists
-are byte for byte those of 1.4 (`make feco-released`, in CI), and their DEFs keep the recorded
-hashes. Release 1.4 added the fast grade, whose figures below come
-from the whole sign-off run with `--record` of commit 26bc081, which ended `SIGNOFF PASS
-valbonne_rng_fast: 30 passed` (`runs/fast.rst`, `runs/signoff.csv`), and from the own checks on
-the same layout; the release run rebuilt the same DEF with the same figures. The base
-grade's netlists, DEFs and figures are those of release 1.3 (commit `6588c85`): its frozen DEF,
-rebuilt on the flow of 1.4, keeps the recorded hash a10ad13a, and its netlists are byte for byte
-those of 1.3. Releases 1.4, 1.3, 1.2 (`2e53059`), 1.1 (`8f896e2`) and 1.0 (`a16ef60`) can each be
-rebuilt by `make signoff` at their commit, and each is checked against the limits of its own
-commit. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV for setup, at the slow and fast
-corners for hold, on extracted parasitics; the ECO's, the metal revision's, the fast grade's and
-the time-tag level's with Metal2 to Metal5 capacitance raised by 10%. Figures marked "own" come from the project's
-own checks (`doc/own_checks.rst`).
+The figures below come from the five levels laid out from the RTL of commit `bd39e0f`, in which
+the record sequence number is mended, each signed off by a whole sign-off run with `--record`
+(`runs/signoff.csv`), and from the own checks and the counted power on the same layouts
+(`runs/clock_ocv.rst`). They are not a release: no release run from a clean checkout has been
+made of them, and the kit's extra DRC rules were not run on them. Release 1.5 is commit `349ad0c`
+(`runs/release.rst`). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV for setup, at the
+slow and fast corners for hold, on extracted parasitics; the ECO's, the metal revision's, the fast
+grade's and the time-tag level's with Metal2 to Metal5 capacitance raised by 10%. Figures marked
+"own" come from the project's own checks (`doc/own_checks.rst`); clock skew and insertion are
+measured with OCV.
 
 | Target | Limit | Frozen database | ECO database | Metal revision | Fast grade | Time-tag level |
 |---|---|---|---|---|---|---|
-| Core clock `clk` | 8.51 ns (fast grade 7.69 ns), 0.26 ns setup and 50 ps hold uncertainty | setup slack 0.885 ns | setup slack 0.643 ns | setup slack 0.643 ns | setup slack 0.318 ns at 7.69 ns | setup slack 0.563 ns |
-| Power, bench workload | at most 44.0 mW (fast grade 48.5 mW), typical corner, functional mode; the same on the SRAMs counted by access | 29.680 mW; 41.0 mW counted (own) | 30.353 mW; 41.7 mW counted (own) | 30.353 mW; 41.7 mW counted (own) | 33.969 mW; 46.5 mW counted (own) | 31.682 mW; 43.0 mW counted (own) |
-| Hold, both modes | 0 ns slack at slow and fast | 0.101 ns (func), 0.081 ns (shift), fast | 0.088 ns (func), 0.060 ns (shift), fast | 0.088 ns (func), 0.060 ns (shift), fast | 0.084 ns (func and shift), fast | 0.075 ns (func), 0.060 ns (shift), fast |
+| Core clock `clk` | 8.51 ns (fast grade 7.69 ns), 0.26 ns setup and 50 ps hold uncertainty | setup slack 0.916 ns | setup slack 0.627 ns | setup slack 0.627 ns | setup slack 0.236 ns at 7.69 ns | setup slack 0.546 ns |
+| Power, bench workload | at most 44.0 mW (fast grade 48.5 mW), typical corner, functional mode; the same on the SRAMs counted by access | 29.601 mW; 40.9 mW counted (own) | 30.336 mW; 41.7 mW counted (own) | 30.336 mW; 41.7 mW counted (own) | 33.848 mW; 46.4 mW counted (own) | 31.695 mW; 43.0 mW counted (own) |
+| Hold, both modes | 0 ns slack at slow and fast | 0.102 ns (func), 0.085 ns (shift), fast | 0.086 ns (func), 0.084 ns (shift), fast | 0.086 ns (func), 0.084 ns (shift), fast | 0.091 ns (func), 0.069 ns (shift), fast | 0.042 ns (func and shift), fast |
 | AXI clock `axi_clk` | twice the `clk` period, divided inside, synchronous | timed with `clk`, no exception | timed with `clk`, no exception | timed with `clk`, no exception | timed with `clk`, no exception | timed with `clk`, no exception |
-| Scan shift | 40 ns, 8 chains | setup 18.488 ns; every chain flushed (own) | setup 18.439 ns; every chain flushed (own) | setup 18.439 ns; every chain flushed (own) | setup 18.452 ns; every chain flushed (own) | setup 18.360 ns; every chain flushed (own) |
-| Port budgets | west 3.4 ns, east 4.3 ns, AXI 8.5 ns, scan 2.1 ns, in both grades | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner; east outputs 1.59 ns of slack | met in every mode and corner |
+| Scan shift | 40 ns, 8 chains | setup 18.764 ns; every chain flushed (own) | setup 18.690 ns; every chain flushed (own) | setup 18.690 ns; every chain flushed (own) | setup 18.840 ns; every chain flushed (own) | setup 18.704 ns; every chain flushed (own) |
+| Port budgets | west 3.4 ns, east 4.3 ns, AXI 8.5 ns, scan 2.1 ns, in both grades | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner |
 | Port isolation | every port behind a buffer of its own | 0 violations (own) | 0 violations (own) | 0 violations (own) | 0 violations (own) | 0 violations (own) |
-| Clock insertion delay | at most 2.7 ns | 2.297 ns over every sink (own) | 2.345 ns (own) | 2.345 ns (own) | 2.328 ns (own) | 2.416 ns (own) |
-| Clock skew | at most 0.6 ns | 0.486 ns with SRAM clock pins and every gated register (own) | 0.513 ns (own) | 0.513 ns (own) | 0.474 ns (own) | 0.581 ns (own) |
-| Outline | 1.6:1, 52% starting utilization, die 3,530,000 to 3,555,000 um2 | 2,372.64 x 1,493.10 um die, 3,542,589 um2; 52.57% at start, 57.76% at the end | the frozen outline; 58.45% at the end | the frozen outline | the base outline, pins and TopMetal1 straps, 0 changes (own); 52.95% at start, 58.85% at the end | the base outline, pins and TopMetal1 straps, 0 changes (own); 59.01% at the end |
+| Clock insertion delay | at most 2.7 ns, latest late arrival | 2.425 ns (own) | 2.507 ns (own) | 2.507 ns (own) | 2.478 ns (own) | 2.632 ns (own) |
+| Clock skew | at most 0.6 ns, with OCV | 0.471 ns with SRAM clock pins and every gated register (own) | 0.521 ns (own) | 0.521 ns (own) | 0.502 ns (own) | **0.639 ns, missed** (own, in `tb/pending`) |
+| Outline | 1.6:1, 52% starting utilization, die 3,530,000 to 3,555,000 um2 | 2,372.64 x 1,493.10 um die, 3,542,589 um2; 52.59% at start, 57.87% at the end; pins of release 1.5 | the frozen outline; 58.71% at the end | the frozen outline | the base outline, pins and TopMetal1 straps, 0 changes (own); 52.96% at start, 59.00% at the end | the base outline, pins and TopMetal1 straps, 0 changes (own); 59.27% at the end |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no wire above Metal5, TopMetal2 empty | the same; grid unchanged (own) | the same; TopMetal1 and its vias unchanged | the same | the same; grid unchanged (own) |
-| Static IR drop | at most 3% per rail | 0.097% VDD, 0.100% VSS (fed over the TopMetal1 straps) | 0.098%, 0.106% | 0.098%, 0.106% | 0.086%, 0.108% | 0.100%, 0.106% |
-| Hold buffers | under 8% of cell area | 1.53% (own) | 2.87% (own) | 2.87% (own) | 3.66% (own) | 2.80% (own) |
+| Static IR drop | at most 3% per rail | 0.115% (fed over the TopMetal1 straps) | 0.122% | 0.122% | 0.133% | 0.127% |
+| Hold buffers | under 8% of cell area | 1.80% (own) | 3.74% (own) | 3.74% (own) | 4.29% (own) | 3.65% (own) |
 | Throughput | 1 sample per 3 cycles per channel | 3.000 cycles per sample, both channels | 3.000 cycles per sample | 3.000 cycles per sample | 3.000 cycles per sample | 3.000 cycles per sample |
 | Search time | at most 16,000 cycles | 12,417 cycles (longest) | 12,417 cycles | 12,417 cycles | 12,417 cycles (95.5 us) | 12,417 cycles |
-| Size | about 31,000 placed cells (corrected plan 29,300 synthesized, 37,000 placed); 62,000 cells at most | 36,829 function cells and 1,064 spare cells placed; 29,986 synthesized | 38,265 function cells and 1,064 spares | the ECO's cells, 3 spares in use | 30,650 synthesized; 783,071 um2 of cells placed | the metal revision's cells and 862 added (176 registers); 31,160 synthesized |
-| Spare cells | every cell within 200 um of a spare of each kind | 76 groups, 182.5 um at worst, 0 faults (own) | 182.5 um, no spare changed (own) | 182.5 um; 0 cells added, removed, resized or moved | 76 groups, 181.7 um, 0 faults (own) | 182.5 um; 2 spares freed, 0 changed from the ECO database (own) |
-| Banned cells of the later kit | none in the ECO database and the fast grade | 8,169 (census in `build/flow/reports/census.rpt`) | 0 (own) | 0 (own) | 0 at every stage (own) | 0 (own) |
+| Size | about 31,000 placed cells; 62,000 cells at most | 38,320 cells placed, spares included; 29,995 synthesized | 40,302 placed | the ECO's cells, 3 spares in use | 30,657 synthesized; 40,604 placed | the metal revision's cells and 871 added; 31,223 synthesized |
+| Spare cells | every cell within 200 um of a spare of each kind | 76 groups, 184.1 um at worst, 0 faults (own) | 181.7 um, no spare changed (own) | 181.7 um; 0 cells added, removed, resized or moved | 76 groups, 180.8 um, 0 faults (own) | 181.7 um; 2 spares freed, 0 changed from the ECO database (own) |
+| Banned cells of the later kit | none in the ECO database and the fast grade | present (installed kit) | 0 (own) | 0 (own) | 0 (own) | 0 (own) |
 | `ID` | [7:4] grade, [3:0] mask revision | 0x524E4701 (bench) | 0x524E4701 (bench) | 0x524E4702 (bench, RTL and netlist) | 0x524E4711 (bench, RTL and netlist) | 0x524E4703 (bench, RTL and netlist) |
 | DRC, LVS, antennas | clean | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations | 0 markers (sign-off deck), matched, 0 violations |
-| Kit's extra DRC rules | clean | 0 markers, all 272 rules in tiling mode (`runs/drc_full.rst`) | 0 markers | 0 markers | 0 markers | 0 markers |
+| Kit's extra DRC rules | clean | not run on these layouts (release 1.5: 0 markers, `runs/drc_full.rst`) | not run | not run | not run | not run |
 
 ## Status
 
-The five levels of release 1.5 are signed off. The release run from a clean clone of 349ad0c
-(`make signoff SIGNOFF_FLAGS=--release`, 84 minutes) ended `SIGNOFF PASS valbonne_rng: 30
-passed`, `SIGNOFF PASS valbonne_rng_eco: 31 passed`, `SIGNOFF PASS valbonne_rng_metal: 31
-passed`, `SIGNOFF PASS valbonne_rng_fast: 30 passed` and `SIGNOFF PASS valbonne_rng_feco: 31
-passed`, rebuilt the five DEFs of the recorded runs byte for byte, held the released netlists to
-those of 1.4, matched the three ECO records, passed every own check, refused every bad case, held
-every level's counted power under its limit, and left the checkout unchanged
-(`runs/release.rst`, hashes in `runs/release_1.5.sha256`). The kit's extra DRC rules gave no
-marker on the time-tag level's GDS (`runs/drc_full.rst`). A first release run, of fe8d887,
-stopped at the time-tag level on a missing make dependency, mended in 349ad0c.
+Every level of commit `bd39e0f` ends `SIGNOFF PASS` (frozen 30, ECO 31, metal 31, fast 30,
+time-tag 31 passed), and every own check passes but one: the time-tag level's clock skew with OCV
+is 0.639 ns against 0.6 ns, so that level is not signed off and `make signoff` stops at its own
+checks. The cause and the three choice rules tried for its new clock leaves are in
+`runs/clock_ocv.rst`.
 
-Since 1.4 (`runs/feco.rst`, findings DR-28 to DR-32 in `doc/design_review.rst`):
+Since release 1.5:
 
-- The define `RNG_TIME_TAG` adds the 48-bit count of core edges, `TIMEL` (0x0044) and `TIMEH`
-  (0x0048) with a read latch and a separate write register, and T of the strobe's cycle in bits
-  55:40 of record words 0 to 2, one latch a channel, with `ID` 0x524E4703. Left undefined, as for
-  every released level, the RTL gives the netlists of 1.4 byte for byte.
-- The level's bench is a copy of the locked bench made by `tb/feco/make_bench.py`. It counts core
-  edges itself and checks every tag and every time read against its count, and its tracking run
-  places loads below the carries into T[16], T[32] and T[48], reads across them, strobes at and
-  before a loading edge and reads and writes taken together. The locked bench on the level's RTL
-  fails at the `ID` reads and the tag bits alone, and two bad RTL cases fail the copy.
-- `make feco` adds the logic to the metal revision's routed database without moving, resizing or
-  removing a present cell: 862 cells, new clock leaves and gates on tree nets above the leaves,
-  new flops in the nearest chain segments with the chains kept within one flop, and 274 present
-  nets rerouted. The two spares that the metal revision used are freed.
+- The tracker numbered the records of a channel 0, 0, 1, 2, ... when a strobe came at the edge
+  after a late epoch sample, because the delayed alignment pulse cleared the count ahead of that
+  strobe's increment. The shared RTL is mended, and the channel bench has the case (`late_epoch`),
+  which failed before the mend. Every level is laid out again from it: the frozen database and
+  the fast grade from the RTL, the ECO, the metal revision and the time-tag level by their stages
+  on the new databases.
+- The own clock check measures insertion as the latest late arrival and skew as the late arrival
+  at one sink less the early arrival at another, less the common path's pessimism. Release 1.5's
+  levels read 0.548 (frozen), 0.599 (ECO and metal), 0.699 (time-tag) and 0.545 ns (fast) that
+  way on the flow's extraction.
+- The SRAM clock pins lead by about 0.1 ns (0.2 ns in the fast grade), bounded by the mean of
+  all registers and set again after setup repair, in place of 0.3 ns.
+- Both grades place every signal pin where release 1.5's frozen abstract has it
+  (`flow/valbonne_rng/pins.lef`), since the new netlist would have moved 237 pins.
+- The metal revision uses a spare NOR2 and inverter, because the new synthesis builds the
+  address-0 decode high at address 0. The functional ECO returns them to their own ties, puts a
+  present load behind a new tap where a register net is full, and weighs the delay that a new
+  clock leaf adds to the present loads.
+- `make feco-released`, release 1.5's check that the time tag left the other netlists at those of
+  1.4, is outside the build and CI: it passes at commit `9807412`.
 
 Release 1.4 (commit `7abab86`) added the fast grade. Since 1.3 (`runs/fast.rst`, findings DR-23 to DR-27 in `doc/design_review.rst`):
 
@@ -113,16 +108,20 @@ Release 1.4 (commit `7abab86`) added the fast grade. Since 1.3 (`runs/fast.rst`,
 
 Open:
 
-- The time-tag level keeps little margin on two targets: 0.581 ns of clock skew against 0.6 ns,
-  and 43.0 mW of power with the SRAMs counted against 44.0 mW. Its tag latches load through input
-  multiplexers on ungated leaves, since no tree net of the channel clocks had gated leaves near
-  the register median for a gate to match.
+- The time-tag level misses the skew limit with OCV (0.639 ns against 0.6 ns), and keeps little
+  margin on power with the SRAMs counted (43.0 mW against 44.0 mW). Its tag latches load through
+  input multiplexers on ungated leaves, since no tree net of the channel clocks had gated leaves
+  near the register median for a gate to match.
+- The fast grade's setup slack is 0.236 ns, on a fold bank read, down from 0.318 ns with the
+  smaller SRAM lead.
+- No release run from a clean checkout, and no run of the kit's extra DRC rules, has been made of
+  the layouts of `bd39e0f`.
 - Balancing the chains within one flop sends some of the level's new flops to far chains: the
-  longest link is 926 um away from its flop.
+  longest link is 916 um away from its flop.
 - The locked bench stops after 20 failures, so on the level's RTL six of its eight runs show that
   it fails at the `ID` reads and tag bits alone only up to their first ten or so records.
-- Sign-off's RTL check on the level leaves two compare points (`u_ch0.u_nco.fraction[24]` and
-  `[27]`) to random cycles.
+- Sign-off's RTL check on the time-tag level leaves two compare points (`u_ch0.u_nco.fraction[16]`
+  and `[24]`) to random cycles.
 - Sign-off prices the SRAMs by their enable pins' duty cycles taken as independent, which
   understates them: 4.9 mW for the nine SRAMs of 1.3 where counting every access gives 16.2 mW,
   and 5.4 mW against 17.9 mW in the fast grade. Every level is under its limit on the counted
@@ -148,7 +147,8 @@ Open:
 - The timing models' setup of `s_axi_arvalid`, `s_axi_awvalid` and `s_axi_wvalid` reads 2.5 to
   4.4 ps later than the timer (pessimistic), for a reason not found; `make check-views` allows
   those three figures 5 ps by name.
-- Sign-off's RTL check leaves one compare point (`u_ch0.u_nco.fraction[24]`) to random cycles; the
+- Sign-off's RTL check on the frozen database leaves three compare points
+  (`u_ch0.u_nco.fraction[24]`, `[31]`, `u_ch1.u_nco.fraction[12]`) to random cycles; the
   equivalence check against the synthesized netlist is a full proof.
 - The fast grade keeps the base grade's macro places and SRAM grids, so the outline check's
   exclusion of the macro bands, where a moved macro's grid would differ, has not been exercised on
@@ -167,8 +167,8 @@ the power breakdown, the SRAM access count, the outline and abstract comparisons
 router's marker count, equivalence of the placed scan netlist with the RTL, and the early sign-off
 of the placed design. The fast grade's flow runs through global placement too, with its
 floorplan check, the equivalence of its placed netlist and its early sign-off. The time-tag
-level's bench runs with its bad cases, and the released levels' netlists are synthesized again
-and held to release 1.4's hashes.
+level's bench runs with its bad cases.
+
 
 | Target | Result |
 |---|---|
@@ -189,7 +189,7 @@ and held to release 1.4's hashes.
 | `make drc-extra`, `make drc-extra-sram` | the kit's extra rules in tiling mode, window by window, on the frozen GDS (or the ECO's: `DRC_GDS=build/eco/final.gds DRC_DEF=build/eco/final.def DRC_EXTRA_DIR=build/eco/drc_extra`) and on the bare SRAMs |
 | `make feco-source`, `make feco-bench`, `make feco-synth` | the time-tag level's design file and bench copy in `build/feco/src/`, written by `tb/feco/make_bench.py` (`tb/feco/README.rst`); its bench, the locked bench on the level's RTL, which must fail at the `ID` reads and the tag bits alone, and its bad cases; its reference netlist on the later kit without banned cells |
 | `make feco` | the functional ECO on the metal revision into `build/feco/`; `make feco-record` writes its record, and `make feco-record-update` copies it into `runs/` |
-| `make feco-released` | the base, metal and fast netlists synthesized from the present RTL and held to release 1.4's hashes |
+| `make feco-released` | release 1.5's check of the base, metal and fast netlists against release 1.4's hashes; outside the build and CI, it passes at `9807412` |
 | `make signoff` | the five levels and their views from the RTL, each with the sign-off command, the own checks and the counted power; it compares the ECO, metal and time-tag records with the committed ones and fails if it changed any file of the checkout |
 
 `build/` may be a link to a folder outside the checkout. Every stage saves its database and
