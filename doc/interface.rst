@@ -327,8 +327,9 @@ Register rules
   SLVERR and leaves the register unchanged.
 * ``FLAGS`` bits are set by their events and cleared by writing 1. Writing 0 leaves a bit
   unchanged.
-* ``TWIDDLE`` writes get SLVERR and change nothing while ``STATUS[8]`` is set, that is, while a
-  channel is queued or under search. Software loads the standard table, round(32767 sin) and
+* ``TWIDDLE`` writes get SLVERR and change nothing while a channel is queued or under search,
+  that is, when taken from the edge after a channel enters state 4 to the edge after its sixth
+  search result enters the FIFO. Software loads the standard table, round(32767 sin) and
   round(32767 cos) of 2 pi i / 1024, before the first search.
 * ``NOMINALC`` is used at every sample, ``CTRL[4]`` at every tracked sample, and ``LOOP`` and
   ``PTHRESH`` at every epoch. Clearing a channel's enable makes it ignore samples but keeps its
@@ -362,6 +363,11 @@ Register rules
        - edge 8 after the window's last sample
      * - ``STATUS`` state 5
        - the second edge after the sixth search result enters the FIFO
+     * - ``STATUS[8]`` set
+       - the second edge after a channel enters state 4
+     * - ``STATUS[8]`` cleared
+       - the edge after the sixth search result enters the FIFO, unless another channel is then
+         queued or under search
      * - ``STATUS`` state 6
        - the edge after the epoch sample
 
