@@ -212,11 +212,12 @@ Resets, test mode and scan
 two-flop synchronizer on ``clk``, which takes both its assertion and its release, so ``clk`` must
 run while a reset is low. A reset acts when it is low at one rising edge of ``clk`` or more.
 Counting from e1, the first rising edge at which the reset is low, ``axi_rst_n`` holds the AXI
-domain in reset from e2, and ``rst_n`` drops the AXI READY outputs from e2 and holds the core
-units in reset from e6. Until then the outputs keep their state. The behaviour of each reset
-alone and together is in :doc:`interface`. ``test_mode`` high bypasses the synchronizers, holds
-the AXI clock divider open and makes every register run on ``clk``. The chip must hold
-``test_mode`` and ``scan_en`` low in functional operation.
+domain in reset from e2, and ``rst_n`` takes the AXI READY outputs low at the first ``axi_clk``
+edge after e2 (e3 or e4) and holds the core units in reset from e6. Until then the outputs
+keep their state. The behaviour of each reset alone and together is in :doc:`interface`.
+``test_mode`` high bypasses the synchronizers, holds the AXI clock divider open and makes every
+register run on ``clk``. The chip must hold ``test_mode`` and ``scan_en`` low in functional
+operation.
 
 Eight scan chains of 809 or 810 flops, the spare flops among them, run from ``scan_in[i]`` to ``scan_out[i]``, with
 ``scan_en`` high to shift at 25 MHz. A chain that passes between ``clk`` and ``axi_clk`` registers
