@@ -6,7 +6,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci model-tests unit-tests vectors-check bench-bad function-checks equivalence-placed early fast-ci-place fast-check-floorplan fast-equivalence-placed fast-early
 
 # the landing checks, in the order of their cost
-ci: model-tests unit-tests search-idle-bad channel-reset-bad vectors-check bench-bad fast-bench feco-bench kit-update-bad check-views-bad \
+ci: model-tests unit-tests search-idle-bad channel-reset-bad code-loop-lowprompt-bad vectors-check bench-bad fast-bench feco-bench kit-update-bad check-views-bad \
   function-checks ci-place check-floorplan check-floorplan-bad check-ports-bad check-spares-bad clock-query-bad records-bad \
   drc-extra-bad power-breakdown-bad macro-energy-bad outline-compare-bad abstract-compare-bad router-report-bad equivalence-placed early \
   fast-ci-place fast-check-floorplan fast-equivalence-placed fast-early
@@ -51,6 +51,22 @@ channel-reset-bad:
 	  echo "channel_epoch_no_reset passed the channel bench"; exit 1; fi
 	grep -m 1 "epoch register in reset is 0*1, expected 0*$$" $(CHANNEL_RESET_BAD)/run.log
 	@echo "channel_epoch_no_reset refused by the reset check, as expected"
+
+# The channel bench must refuse a copy of the RTL whose code loop keeps the last discriminator
+# on a low prompt: the case track_low must read D = 0 in the record of its low-prompt epoch,
+# whose epoch before has a D other than 0.
+CODE_LOOP_LOW_BAD = build/code_loop_lowprompt_bad
+.PHONY: code-loop-lowprompt-bad
+code-loop-lowprompt-bad:
+	rm -rf $(CODE_LOOP_LOW_BAD)
+	mkdir -p $(CODE_LOOP_LOW_BAD)/tree/tests/unit
+	cp -r rtl model $(CODE_LOOP_LOW_BAD)/tree/
+	cp -r tests/unit/channel $(CODE_LOOP_LOW_BAD)/tree/tests/unit/
+	patch -p1 -s -d $(CODE_LOOP_LOW_BAD)/tree -i $(CURDIR)/tests/cases/code_loop_lowprompt_hold.patch
+	if sh $(CODE_LOOP_LOW_BAD)/tree/tests/unit/channel/run.sh > $(CODE_LOOP_LOW_BAD)/run.log 2>&1; then \
+	  echo "code_loop_lowprompt_hold passed the channel bench"; exit 1; fi
+	grep -m 1 "^track_low cycle [0-9]*: record 4 word 3 is [0-9a-f]*, expected [0-9a-f]\{8\}00000000$$" $(CODE_LOOP_LOW_BAD)/run.log
+	@echo "code_loop_lowprompt_hold refused by the low-prompt case, as expected"
 
 # the committed vectors must be what the model gives now
 vectors-check:

@@ -149,7 +149,9 @@ def track_scenario(seed, code, nominal, pthresh, lead, corner, lags, arm_delay):
     The first epoch is short. With corner "empty" its E - L and P are steered to 0, so
     the amplitude average stays 0 and the next epoch loads it. With corner "saturate"
     the second epoch takes the average to 1 against its sign, with E - L at 2,000, and
-    D saturates. The run ends with an ARM arm_delay cycles after a strobe, whose record
+    D saturates. With corner "low" the fifth epoch takes the average to 5,000 with its
+    sign, below PTHRESH x 256 but not 0, with E - L at 2,000, after an epoch whose D is
+    not 0: its record must read D = 0 and the loop must take D = 0. The run ends with an ARM arm_delay cycles after a strobe, whose record
     must still come out while the NCO returns to the nominal step, and a second window.
     """
     scenario = Scenario({"nominal": nominal, "window": 300, "k1": 9000, "k2": 700, "pthresh": pthresh, "code": code}, seed)
@@ -184,11 +186,18 @@ def track_scenario(seed, code, nominal, pthresh, lead, corner, lags, arm_delay):
             steer(scenario, 0, 0)
         if index == 1 and corner == "saturate":
             steer_average(scenario, -1 if channel.average > 0 else 1, 2000)
+        if index == 4 and corner == "low":
+            steer_average(scenario, 5000 if channel.average > 0 else -5000, 2000)
     scenario.step(epoch=True)
     if corner == "empty":
         assert channel.records[0].flags & 4 and channel.average != 0
     if corner == "saturate":
         assert abs(channel.records[1].discriminator) in ((1 << 31) - 1, 1 << 31)
+    if corner == "low":
+        assert channel.pthresh << 8 > 5000
+        assert channel.records[3].discriminator != 0 and not channel.records[3].flags & 4
+        assert channel.records[4].discriminator == 0 and channel.records[4].flags & 4
+        assert not any(record.flags & 4 for record in channel.records[5:])
     scenario.idle(arm_delay - 1)
     scenario.step(arm=True)
     gaps = [rng.choice([2, 3, 3, 4]) for _ in range(130)]
@@ -275,6 +284,7 @@ def main():
     write(track_scenario(arguments.seed, 0, 0x0F00_0000, 0, 0.3, "saturate", [10, 40, 77, 100, 150, 183], 1), folder, "track_t4b")
     write(track_scenario(arguments.seed + 1, 1, 0xF000_0000, 40, -0.3, "empty", [7, 2, 87, 119, 0, 100], 30), folder, "track_t2b")
     write(late_epoch_scenario(arguments.seed + 2), folder, "late_epoch")
+    write(track_scenario(arguments.seed + 3, 0, 0x0F00_0000, 40, 0.3, "low", [10, 40, 77, 100, 150, 183], 1), folder, "track_low")
 
 
 if __name__ == "__main__":

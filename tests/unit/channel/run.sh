@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 package=${PACKAGE:-$root/rtl/rng_pkg.sv}
 build=$root/build/unit_channel
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cases="fold track_t4b track_t2b late_epoch"
+cases="fold track_t4b track_t2b late_epoch track_low"
 
 python3 "$root/tests/unit/channel/channel_vectors.py" --package "$package" --out "$build/vectors"
 
