@@ -163,7 +163,9 @@ them. Tests named ``test_*`` are the reference model's tests in ``model/tests``,
      - ``test_prompt_average_over_reads_at_0_4_chip``, ``test_discriminator_reads_the_error``
        and ``test_open_loop_discriminator`` (0 to 0.49 chip, both signs, both codes),
        ``test_first_epoch_loads_the_average``, ``test_error_step_needs_no_settling``,
-       ``test_low_prompt_still_holds_d_at_zero``, ``+test=pullin`` (tracking from 0.4 chip off)
+       ``test_low_prompt_still_holds_d_at_zero``, ``+test=pullin`` (tracking from 0.4 chip off),
+       the channel bench's case ``track_low`` (a low prompt after an epoch whose D is not 0; its
+       bad case, ``make code-loop-lowprompt-bad``)
    * - DR-13
      - Release 1.0 leaves ports open to the chip's load. In its netlists 25 output nets carry
        block logic behind the port buffer (``res_valid`` feeds a nand2b, an a21oi, a repair

@@ -70,6 +70,12 @@ Since release 1.5:
   which failed before the mend. Every level is laid out again from it: the frozen database and
   the fast grade from the RTL, the ECO, the metal revision and the time-tag level by their stages
   on the new databases.
+- The channel bench's case `track_low` has a low-prompt epoch (average 5,000 against `PTHRESH`
+  x 256 = 10,240) after an epoch whose D is not 0, and checks that its record reads D = 0 and that
+  the loop takes D = 0 in the records after it. A copy of the RTL whose code loop keeps the last D
+  on a low prompt fails it at that record's D and at every word of the three records after it
+  (`make code-loop-lowprompt-bad`, in `make ci`). The other cases have low prompts only while D is
+  still 0 from the reset.
 - The own clock check measures insertion as the latest late arrival and skew as the late arrival
   at one sink less the early arrival at another, less the common path's pessimism. Release 1.5's
   levels read 0.548 (frozen), 0.599 (ECO and metal), 0.699 (time-tag) and 0.545 ns (fast) that
@@ -157,7 +163,7 @@ Open:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the reference
-model's tests, the unit benches and the bad cases of their reset and idle-pin checks, a check that
+model's tests, the unit benches and the bad cases of their reset, idle-pin and low-prompt checks, a check that
 the committed bench vectors are what the model gives now, the bad cases of the bench, the 130 MHz
 grade's bench with the locked bench refused at its `ID` reads, the bad cases of the kit derivation
 and the view check, the sign-off command's function checks (lock, design, bench, coverage,
