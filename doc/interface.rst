@@ -364,7 +364,10 @@ Register rules
      * - ``STATUS`` state 5
        - the second edge after the sixth search result enters the FIFO
      * - ``STATUS[8]`` set
-       - the second edge after a channel enters state 4
+       - the second edge after a channel enters state 4, or the first if the channel enters
+         state 4 between the edge at which ``STATUS[8]`` is cleared or an accepted ``TWIDDLE``
+         write is taken and 14 edges after it, both included, while the search engine's clock
+         gate is still open
      * - ``STATUS[8]`` cleared
        - the edge after the sixth search result enters the FIFO, unless another channel is then
          queued or under search
